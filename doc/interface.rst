@@ -43,26 +43,26 @@ Chains ``4s`` to ``4s+3`` belong to slice ``s`` and chains 16 to 19 to the top.
 Slice ports
 -----------
 
-==================  =====  =====  ==================================================
-Port                Dir    Width  Use
-==================  =====  =====  ==================================================
-``clk``             in     1      clock
-``rst_n``           in     1      reset from the top's second reset register
-``link_req_valid``  in     1      one request this cycle
-``link_req_data``   in     88     request, format below
-``link_rsp_valid``  out    1      one response this cycle
-``link_rsp_data``   out    101    response, format below
-``link_ready``      out    1      initialization done, stays high until reset
-``fabric_n_data``   in     128    feedthrough data from the north
-``fabric_n_valid``  in     1
-``fabric_n_credit`` out    1      feedthrough credit to the north
-``fabric_s_data``   out    128    feedthrough data to the south
-``fabric_s_valid``  out    1
-``fabric_s_credit`` in     1      feedthrough credit from the south
-``scan_en``         in     1
-``scan_in``         in     4
-``scan_out``        out    4      tied low until stitching
-==================  =====  =====  ==================================================
+===================  =====  =====  ==================================================
+Port                 Dir    Width  Use
+===================  =====  =====  ==================================================
+``clk``              in     1      clock
+``rst_n``            in     1      reset from the top's second reset register
+``link_req_valid``   in     1      one request this cycle
+``link_req_data``    in     88     request, format below
+``link_rsp_valid``   out    1      one response this cycle
+``link_rsp_data``    out    101    response, format below
+``link_ready``       out    1      initialization done, stays high until reset
+``fabric_n_data``    in     128    feedthrough data from the north
+``fabric_n_valid``   in     1
+``fabric_n_credit``  out    1      feedthrough credit to the north
+``fabric_s_data``    out    128    feedthrough data to the south
+``fabric_s_valid``   out    1
+``fabric_s_credit``  in     1      feedthrough credit from the south
+``scan_en``          in     1
+``scan_in``          in     4
+``scan_out``         out    4      tied low until stitching
+===================  =====  =====  ==================================================
 
 Slice ``s`` takes ``scan_in[4s+3:4s]`` and drives ``scan_out[4s+3:4s]``.
 The north slices (0, 1) take the top's ``fabric_n_*`` column and drive the
@@ -91,7 +91,7 @@ Status     Value   Meaning
 OK         0       done
 EMPTY      1       DEQ or GDEQ found no work
 FULL       2       ENQ found no free descriptor slot in the slice
-LOCKED     3       DEQ found an ATOMIC flow owned by another core, or GDEQ found work only in such flows
+LOCKED     3       DEQ found an ATOMIC flow owned by another core, or GDEQ found work only in owned ATOMIC flows
 RETRY      4       no free tag in the slice, or a release of this tag is still in flight
 BAD_TAG    5       REL of a tag that is not held, or held by another core
 BAD_OP     6       undefined opcode, CFG from a port other than 0, or CFG with mode 3
@@ -177,8 +177,9 @@ Statuses by operation
   stamped with the flow's issue count, which then advances by one (modulo
   256).
 - GDEQ: as DEQ on the queue that the group pick chooses (below). With no
-  queue to choose it answers LOCKED when some queue of the group holds work
-  in a flow owned by another core, else EMPTY.
+  queue to choose it answers LOCKED when the group's only work is in ATOMIC
+  flows that have an owner, else EMPTY. The pick does not look at who the
+  owner is, so an owner reaches its own held flow with DEQ.
 - DEQ and GDEQ are answered RETRY by the top, and reach no slice, when the
   slice has no free tag. The top reserves the lowest-numbered free tag of the
   slice.
