@@ -1,0 +1,25 @@
+// One-read one-write 128x64 register file with a bit write mask, on a single clock.
+module wqs_rf_128x64 (
+    input  wire        clk,
+    input  wire        read_enable,
+    input  wire [6:0]  read_address,
+    output wire [63:0] read_data,
+    input  wire        write_enable,
+    input  wire [6:0]  write_address,
+    input  wire [63:0] write_data,
+    input  wire [63:0] write_mask     // 1 writes the bit
+);
+
+    fakeregfile_128x64 u_macro (
+        .rclk      (clk),
+        .wclk      (clk),
+        .ren_in    (read_enable),
+        .raddr_in  (read_address),
+        .rdata_out (read_data),
+        .wen_in    (write_enable),
+        .waddr_in  (write_address),
+        .wdata_in  (write_data),
+        .wmask_in  (write_mask)
+    );
+
+endmodule
