@@ -1,0 +1,25 @@
+# SYNTHESIS
+# gatesyn runs tools/synth.tcl from the project's root; the design comes in through SYNTH_* in the environment.
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# LAYOUT
+# laypnr runs OpenROAD scripts; it exits at the end of the script and fails on a Tcl error.
+LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+
+# EQUIVALENCE
+# The reference is the RTL in word-level cells, without the scan outputs, which the RTL ties low.
+# $(call reference,TOP,LIBERTY,OUTPUT,SOURCES)
+reference = gatesyn ref --top $(1) $(addprefix --lib ,$(2)) --remove-port scan_out --findings $(3).findings -o $(3) $(4)
+
+# eqcheck reads a job file (tools/eqcheck_*.yml) whose Liberty list is filled in here. It refuses paths
+# through a link and inputs in its working folder, so each job runs in the real build folder with its
+# inputs one folder below. Only exit 0 is a pass.
+# $(call equivalence_job,TEMPLATE,LIBERTY,JOB)
+equivalence_job = sed "s|LIBERTY_FILES|[$$(printf "'%s', " $(2) | sed 's/, $$//')]|" $(1) > $(3)
+
+# $(call equivalence,FOLDER): runs FOLDER/job.yml and prints the verdict, or the end of the log on a failure
+equivalence = cd $(1) && eqcheck --config job.yml > run.log 2>&1 || { grep -v debug run.log | tail -15; exit 1; }; \
+	grep -i verdict $(1)/run.log
+
+# SIMULATION
+SIMULATE = poppy sim
