@@ -295,8 +295,9 @@ wire returns one credit, and a wire pulses at most once a cycle.
   while that buffer, counting answers already on their way to it, has room
   for one more. R1 serves the buffer in its round robin with the four slices.
 - Slice responses. The top sends slice ``s`` a request only while fewer than
-  8 responses of slice ``s`` are unclaimed, counting requests in X2 and in
-  the slice. Its response FIFO for each slice has 8 entries, so a slice never
+  8 responses of slice ``s`` are unclaimed, counting requests in X1, X2 and
+  in the slice. A REL waits for this room even when the top then answers it
+  itself. Its response FIFO for each slice has 8 entries, so a slice never
   waits and its links carry no credit.
 - Fabric. The feedthrough passes valid, data and credit through unchanged,
   one register per slice on each net. The block keeps no fabric credits.

@@ -1,6 +1,6 @@
 // Group scheduler of the slice: per-queue group, weight, credit and work mirrors, and the GDEQ pick.
 module slice_sched #(
-    parameter WEIGHTED_QUEUES = 256
+    parameter WEIGHTED_QUEUES = 192
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,6 +1,6 @@
 // Slice partition of the work-queue scheduler, owning 256 queues kept as linked lists in eight macros.
 module wqs_slice #(
-    parameter WEIGHTED_QUEUES = 256
+    parameter WEIGHTED_QUEUES = 192
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -1,0 +1,160 @@
+Slice outline and budgets
+=========================
+
+The slice is hardened once and placed four times, so its outline and its port
+budgets must hold in every position that the top gives it. This note derives
+both. The constraints that carry the budgets are in
+``constraints/wqs_slice.sdc``, and the limits that the sign-off holds them to
+are the ``[[timing.port]]`` entries of ``signoff/wqs_slice.impl.toml``.
+
+Outline
+-------
+
+We size the core at 52% starting utilization, counting the standard cells of
+the first synthesis and the eight macros over the core. The first synthesis
+of the slice gave these areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - WEIGHTED_QUEUES 256
+     - WEIGHTED_QUEUES 192
+     - Unit
+   * - standard cells
+     - 3,746.6
+     - 3,617.8
+     - um2
+   * - macros (4 x 16.72 x 42, 4 x 8.36 x 33.6)
+     - 3,932.5
+     - 3,932.5
+     - um2
+   * - core at 52%
+     - 14,768
+     - 14,520
+     - um2
+
+We set WEIGHTED_QUEUES to 192, the value that comes nearest the planned
+25,000 cells (25,890 cells against 28,193 at 256). The core is
+168.048 x 84.24 um (3,112 sites, 312 rows), which is 14,156 um2 and about
+2:1, and it gives 51.8% at 192 weighted queues. We keep the 84.24 um height
+of the plan, because two slices and the 12 um channel must fit the die's
+height, and take the rest in width. A margin of 1.08 um on every side holds
+the pins, so the die is 170.208 x 86.4 um. Both die sizes are multiples of
+the top's placement steps (0.432 um in x, 2.16 um in y).
+
+The slice master has its spine side on the east. From west to east the core
+holds the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Part
+     - Core x (um)
+     - Contents
+   * - feedthrough corridor
+     - 0 to 15.12
+     - fabric pins and registers, no macros
+   * - descriptor banks
+     - 15.12 to 102.0
+     - two facing pairs along the north edge, 10 um pin channels, backs abutting
+   * - register files
+     - 102.0 to 128.72
+     - two facing pairs stacked two high along the north edge
+   * - pipeline and links
+     - 128.72 to 168.048
+     - pipeline and link registers at the spine side
+
+The scheduler fills the rows below the banks. Macros keep a halo of 1.08 um
+free of rows, and each macro's lower edge sits on the 0.048 um M4 track grid,
+so that its pins lie on tracks.
+
+Port budgets
+------------
+
+Every budget is the delay outside the slice, counted from the mean clock
+arrival at the slice's registers, at the period of 1,111 ps with 33 ps of
+setup uncertainty. What is left inside is 1,078 ps less the budget.
+
+Links, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The link, reset and scan pins face the spine. The top drives each link input
+straight from its X2 register, which sits beside the slice's pins, and the
+slice drives each link output from its S3 register into the top's response
+FIFO. Outside the slice a link path is therefore a register, a few um of wire
+and a little write logic, about 60 ps of clock-to-output, 40 ps of wire and
+repeater, and the clock offset between the two levels. We give the outside
+500 ps, which covers that with margin, and the inside keeps 578 ps, where the
+slice's own link registers stand next to the pins.
+
+Fabric feedthrough
+~~~~~~~~~~~~~~~~~~
+
+The fabric crossing is two cycles from the top's north pins to its south
+pins, one register in each slice. Each column has a north and a south slice,
+and the same master must close in both places. Let ``I`` be the input budget
+of ``fabric_n_*`` and ``O`` the output budget of ``fabric_s_*`` (the credit
+runs the other way with the same figures).
+
+- North slice, input. The net comes from the top's north pin, which has
+  555 ps outside the top, over at most a few um of the top's wire and a port
+  buffer, about 20 ps. So ``I`` must be at least 575 ps.
+- South slice, output. The net goes to the top's south pin with 555 ps
+  outside the top and the same short wire, so ``O`` must be at least 575 ps.
+- Between the two slices. The north slice's register reaches its south pin
+  within ``1078 - O``, the wire crosses a channel of at most 12 um, and the
+  south slice's input reaches its register within ``1078 - I``. The hop closes
+  when ``(1078 - O) + channel + (1078 - I) <= 1078``, that is when
+  ``I + O >= 1078 + channel``.
+
+We take ``I = O = 580`` ps. That meets the first two rules with 5 ps to spare
+and leaves 82 ps for the channel, which covers its wire, a repeater and the
+clock offset between two slices. Inside, each slice has 498 ps from pin to
+register or register to pin, against about 42 um of wire in the corridor,
+since the registers sit at mid-height.
+
+Hold needs no budget of its own. Every minimum delay is 0, so each slice
+holds its own side, and the clock-to-output of the launching register covers
+the channel.
+
+Shift mode
+~~~~~~~~~~
+
+In shift mode (10 ns) the scan pins are fed from the top's scan ports, which
+have 500 ps outside the top, over up to about 200 um of the top's wiring. We
+give every slice port 1,000 ps in shift mode.
+
+Summary
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Ports
+     - Mode
+     - Input max (ps)
+     - Output max (ps)
+     - Min (ps)
+   * - ``fabric_*``
+     - func
+     - 580
+     - 580
+     - 0
+   * - ``link_*``, ``rst_n``, ``scan_*``
+     - func
+     - 500
+     - 500
+     - 0
+   * - all
+     - shift
+     - 1,000
+     - 1,000
+     - 0
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
+10 fF. Derates are 5% early and late on cells and nets, and 10% on the
+macros, whose Liberty is a typical view only.

@@ -1,0 +1,216 @@
+Top floorplan
+=============
+
+The top level places four copies of the hardened slice in a 2x2 array around
+a vertical spine. The spine holds all of the top's own cells and the four
+in-flight macros, and it runs the full height of the core, through the
+channel between the north and south slices. The scripts in ``flow/top/``
+find the slices and macros by their master names and derive every size
+below from the slice's abstract and the synthesized netlist, so a new
+synthesis or a new slice outline moves the floorplan without edits.
+
+Outline
+-------
+
+We derive the die from three figures:
+
+- the slice outline, which the slice flow fixes (170.208 x 86.4 um at
+  present),
+- the spine width, which holds the top's cell and macro area at 52%,
+- the channel between the north and south slices and the margin to the die
+  edge.
+
+The spine's area counts every flop as its scan twin (SDFH in place of DFFHQN,
+0.3645 against 0.2916 um2 at the smallest drive), because the flops are
+swapped right after the floorplan. The channel is the largest multiple of
+2.16 um below the 12 um that the specification allows (10.8 um), and the
+edge margin is 4.32 um. Slices and macros are placed on steps of 0.432 um in
+x and 2.16 um in y, which keeps the sites and the M1 to M5 tracks of every
+copy in step with those of the top. ``place_macro`` moves each mirrored copy
+a further 0.024 um east onto the tracks, so the die is one step wider on the
+east side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Rule
+     - Current value
+   * - top cell area, scan flops counted
+     - from the netlist
+     - 5,229 um2 (9,143 flops)
+   * - in-flight macros
+     - 4 x 8.36 x 28 um
+     - 936 um2
+   * - spine height
+     - 2 slices and the channel
+     - 183.6 um
+   * - spine width
+     - area / 0.52 / height, rounded up to 0.432 um
+     - 64.8 um
+   * - die
+     - 2 slices, spine and margins
+     - 414.288 x 192.24 um
+   * - core
+     - die less 4.32 um on each side
+     - 405.648 x 183.6 um
+
+The current values come from the netlist of the present top RTL, whose cell
+area (4,562 um2 before the scan swap) is above the 4,000 um2 of the
+estimate, so the spine is 64.8 um wide rather than about 52 um and the die
+is about 414 um wide, 2.16 times its height.
+
+Placement rows exist only in the spine. The rows that ``initialize_floorplan``
+lays across the core are cut back to the spine's width, so no top cell lands
+in the channel, where the fabric wires cross between the slices.
+
+Slices and macros
+-----------------
+
+- ``u_slice0`` (north-west) and ``u_slice2`` (south-west) are placed R0,
+  ``u_slice1`` (north-east) and ``u_slice3`` (south-east) MY. Every slice
+  faces the spine with its link, clock, reset and scan pins, and north stays
+  north.
+- Each in-flight macro (``u_inflight<s>.u_macro``, slice ``s`` taken from
+  its instance name) faces its slice's link pins across the slice's X1 and
+  X2 logic, level with the middle of those pins. The west and east macros
+  of a row stand back to back on the centre line of the spine. West macros
+  are R0 and east macros MY, so each macro's pins face its own slice.
+- The macros stay clear of the slices' edges, because the slice places its
+  link pins along the whole of its spine side, and a macro there would
+  close the M1 to M4 access of the pins behind it.
+- Rows keep 2 um from every macro and slice. Taps (``TAPCELL_ASAP7_75t_L``)
+  stand at both ends of every row and every 25 um along it.
+
+Pins
+----
+
+The client pins are laid out port by port, west to east in the order 0, 1,
+4, 5, 2, 3, 6, 7, so that each half of the spine has the ports that its two
+slices serve in the workload (ports ``2s`` and ``2s+1`` to slice ``s``).
+Each port has a window on M5 within the spine and a window on M7 on the
+140 um centred on the spine. Its pins run in the order of the interface
+(request valid, request data from bit 0, request credit, response valid,
+response data from bit 0, response credit), and the first of them take the
+M5 window. The M5 pitch is at least two tracks (0.096 um) and the M7 pitch
+at least two tracks (0.128 um). Clock, reset and scan pins take the middle
+of the spine's M5 window, with ``clk`` at its centre.
+
+Every fabric pin of the top lies straight above the ``fabric_n`` pin of a
+north slice, or straight below the ``fabric_s`` pin of a south slice, on the
+slice pin's layer. The wire from the top's pin to the slice is therefore a
+straight run across the 4.32 um margin, and the hop between a north and a
+south slice a straight run across the channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 40
+
+   * - Pins
+     - Count
+     - Edge
+     - Layer
+     - Extent (current)
+   * - client, M5 window
+     - 608
+     - south
+     - M5
+     - 76 a port, within the spine (180.0 to 242.5 um)
+   * - client, M7 window
+     - 832
+     - south
+     - M7
+     - 104 a port, 140 um centred on the spine (141.3 to 281.2 um)
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 43
+     - south
+     - M5
+     - middle of the spine (209.2 to 213.3 um), ``clk`` at 211.26 um
+   * - ``fabric_n_*``
+     - 260
+     - north
+     - M5
+     - above the corridors of ``u_slice0`` and ``u_slice1``
+   * - ``fabric_s_*``
+     - 260
+     - south
+     - M5
+     - below the corridors of ``u_slice2`` and ``u_slice3``
+
+Client nets whose pins lie beside the spine reach it on M6 and M7 over
+slices 2 and 3. No other top net crosses a slice, so those tracks are kept
+for them without blockages.
+
+Power grid
+----------
+
+The top carries power on M8 and M9 over the whole die and reaches down to
+its rails only in the spine. The slices' supply pins are their M5 straps,
+which the M8 straps join from above. The M9 straps are the supply pins of
+the top, where the bump sites feed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Layer
+     - Width, pitch
+     - Extent
+     - Joined to
+   * - M1, M2
+     - 0.018 um rails, 0.54 um
+     - spine rows
+     - each other, and M5
+   * - M5
+     - 0.12 um straps, 5.4 um
+     - spine only
+     - M8 (stacked vias)
+   * - M5 over macros
+     - 0.12 um straps, 2.16 um
+     - each in-flight macro
+     - its M4 supply bars, and M8
+   * - M8
+     - 1.6 um straps, 10.8 um
+     - whole die
+     - slice M5 pins, spine M5, M9
+   * - M9
+     - 1.6 um straps, 10.8 um
+     - whole die
+     - supply pins of the top
+
+The stacked vias from M5 to M8 use a cut pitch of 0.078 um, because the V6
+cuts need 45 nm apart and the default arrays stand 34 nm apart. The vias
+from M8 to M9 use a cut pitch of 0.114 um. M5 straps stay out of the
+channel, so that the fabric wires cross it on M5 unhindered. The kit gives
+M8 and M9 no resistance, so every stage sets 8.4e-3 and 8.9e-3 from the
+extraction rules.
+
+Scan and placement
+------------------
+
+Every DFFHQN of the top becomes the SDFH of the same drive and threshold
+after the grid, with ``SE`` on ``scan_en``. After global placement the
+flops are stitched by location into the top's four chains, ``scan_in[16]``
+to ``scan_in[19]`` and ``scan_out[16]`` to ``scan_out[19]``: they are taken
+in a serpentine over horizontal bands of 4.32 um and cut into four equal
+chains, so chain 16 holds the south end of the spine and chain 19 the north
+end.
+
+Global placement is timing-driven at a target density of 0.62. Repair then
+fixes slew and capacitance, builds the buffer tree of ``scan_en`` and
+repairs setup. Paths through the slices' pass-through pins (fabric and
+scan) can meet only within the slice's budget, so repair closes the other
+ends rather than stopping at the worst one.
+
+Open items
+----------
+
+- The slice's views come from its placed database, before its clock tree
+  and routing. Timing at the top is an estimate until the views of the
+  routed slice replace them.
+- Routing has not been run. The stacked vias from M8 to the slices' M5
+  straps take some M6 and M7 capacity over slices 2 and 3, where the client
+  nets cross.
+- The top's cell area sets the spine and so the die, which are wider than
+  the estimate while the top RTL is above its planned size.

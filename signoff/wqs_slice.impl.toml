@@ -1,0 +1,31 @@
+[[mode]]
+name = "func"
+sdc = ["constraints/wqs_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wqs_slice.sdc"]
+
+[[timing.port]]
+name = "fabric_*"              # feedthrough: 555 ps outside the top, plus the top's short wire to the slice edge
+modes = ["func"]
+input_ns = [0.0, 0.58]
+output_ns = [0.0, 0.58]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"                     # links, reset and scan: the top's registers in the spine, a few um away
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"                     # shift: the top's 500 ps plus its wiring to the slice's spine edge
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
