@@ -11,7 +11,7 @@ LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 # $(call reference,TOP,LIBERTY,OUTPUT,SOURCES)
 reference = gatesyn ref --top $(1) $(addprefix --lib ,$(2)) --remove-port scan_out --findings $(3).findings -o $(3) $(4)
 
-# eqcheck reads a job file (tools/eqcheck_*.yml) whose Liberty list is filled in here. It refuses paths
+# eqcheck reads a job file (tools/equivalence_*.yml) whose Liberty list is filled in here. It refuses paths
 # through a link and inputs in its working folder, so each job runs in the real build folder with its
 # inputs one folder below. Only exit 0 is a pass.
 # $(call equivalence_job,TEMPLATE,LIBERTY,JOB)
@@ -23,3 +23,11 @@ equivalence = cd $(1) && eqcheck --config job.yml > run.log 2>&1 || { grep -v de
 
 # SIMULATION
 SIMULATE = poppy sim
+
+# PRESENCE
+# CI fails at once when one of the tools is missing, before any stage runs.
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; done
