@@ -103,7 +103,7 @@ equiv-slice: $(SLICE_DIR)/3_place.odb
 	  > $(SLICE_DIR)/logs/reference.log 2>&1 || { tail -5 $(SLICE_DIR)/logs/reference.log; exit 1; }
 	NETLIST_DB=$(SLICE_DIR)/3_place.odb NETLIST_OUT=$(SLICE_EQUIV)/in/wqs_slice.v \
 	$(LAYOUT) flow/netlist_without_scan_out.tcl > $(SLICE_DIR)/logs/equiv_netlist.log 2>&1
-	$(call equivalence_job,tools/eqcheck_slice.yml,$(KIT_LIBERTY) $(call MACRO_LIBERTY,$(SLICE_MACROS)),$(SLICE_EQUIV)/job.yml)
+	$(call equivalence_job,tools/equivalence_slice.yml,$(KIT_LIBERTY) $(call MACRO_LIBERTY,$(SLICE_MACROS)),$(SLICE_EQUIV)/job.yml)
 	$(call equivalence,$(SLICE_EQUIV))
 
 early-slice: $(SLICE_DIR)/3_place.odb
