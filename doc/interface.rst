@@ -211,8 +211,10 @@ descriptor slot.
 3. The picked queue's credit drops by one, and it becomes the group's last
    pick.
 
-A queue of weight ``w`` is therefore served up to ``w`` times in a row, and
-no eligible queue waits behind a queue that cannot be served. A queue of
+A queue of weight ``w`` is therefore served ``w`` times in a round. A reload
+restarts the search at the last pick, so the queue picked last before a
+reload can be picked again right after it. No eligible queue waits behind a
+queue that cannot be served. A queue of
 weight 0 is never picked by GDEQ but can still be popped by DEQ. A weight
 write also loads the queue's credit with the new weight. At reset every
 credit is 1.
