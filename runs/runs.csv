@@ -8,3 +8,5 @@ top_place_1,wqs_top,detailed placement,+34.2,0,-6.4,0.0998,not routed,"5,450 cel
 slice_synth_3,wqs_slice,synthesis,+3 (estimate),,,,,"3,394.4 cells + 3,932.5 macros",wqs_slice_place_2.rst
 slice_place_2,wqs_slice,detailed placement,+25.9,0,+11.0,0.0965,not routed,"8,300 cells and macros, 58.8%",wqs_slice_place_2.rst
 top_place_2,wqs_top,detailed placement,+57.8,0,-4.2,not recorded,not routed,"die 414.288 x 192.24 um",wqs_slice_place_2.rst
+slice_synth_4,wqs_slice,synthesis,,,,,,"3,296.6 cells + 3,932.5 macros",wqs_slice_place_3.rst
+slice_place_3,wqs_slice,detailed placement,+67.7,0,+21.0,0.0975,not routed,"56.8% after placement",wqs_slice_place_3.rst

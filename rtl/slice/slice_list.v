@@ -50,6 +50,8 @@ module slice_list (
     reg  [9:0]  free_head;
     reg  [9:0]  free_tail;
     reg  [10:0] free_count;
+    reg         s1_free_empty;      // free list empty once S2 completes
+    reg         s1_free_single;     // free list holds one slot once S2 completes
 
     // S2 AND S3 REGISTERS
     reg  [9:0]  s2_slot;            // slot taken by the ENQ or freed by the DEQ
@@ -61,13 +63,26 @@ module slice_list (
     reg         s2_forward;         // next-pointer read hit the word written at the same edge
     reg  [9:0]  s3_slot;
 
-    // FREE COUNT AFTER S2
-    wire free_zero = free_count == 11'd0;
-    wire free_one  = free_count == 11'd1;
-    wire free_two  = free_count == 11'd2;
+    // FREE SLOT FLAGS
+    // The flags of the operation in S1 are registered from the count after the operation ahead,
+    // because the GDEQ pick folds in an ENQ in S1 and must start from a register. This relies on
+    // the ENQ and pop results of S2 being those of S1 one cycle earlier.
+    wire free_one   = free_count == 11'd1;
+    wire free_two   = free_count == 11'd2;
+    wire free_three = free_count == 11'd3;
+    wire s2_neither = ~s2_enqueue_ok & ~s2_pop_ok;
+    wire s1_neither = ~s1_enqueue_ok & ~s1_pop_ok;
+    wire two_left   = (free_two & s2_neither) | (free_three & s2_enqueue_ok) | (free_one & s2_pop_ok);
 
-    wire s1_free_empty  = (free_zero & ~s2_pop_ok) | (free_one & s2_enqueue_ok);
-    wire s1_free_single = (free_one & ~s2_enqueue_ok & ~s2_pop_ok) | (free_two & s2_enqueue_ok) | (free_zero & s2_pop_ok);
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s1_free_empty  <= 1'b0;
+            s1_free_single <= 1'b0;
+        end else begin
+            s1_free_empty  <= (s1_free_empty & ~s1_pop_ok) | (s1_free_single & s1_enqueue_ok);
+            s1_free_single <= (s1_free_single & s1_neither) | (two_left & s1_enqueue_ok) | (s1_free_empty & s1_pop_ok);
+        end
+    end
 
     assign s1_enqueue_ok = s1_enqueue & ~s1_free_empty;
 

@@ -62,12 +62,16 @@ module slice_sched #(
     wire       held_in   = rst_n & s1_held;
     wire       single_in = rst_n & s1_single;
 
-    wire picked = s0_gdeq & pick_found;
+    wire any_eligible;
     wire any_credited;
-    wire reload = picked & ~any_credited;
+    wire picked = s0_gdeq & pick_found;
+    wire reload = s0_gdeq & any_eligible & ~any_credited;
+
+    reg       pick_pending;     // the last cycle's pick still owes its credit
+    reg [7:0] pending_queue;
 
     // CLOCK GATES
-    // Configuration registers are gated per block of 16 queues, credits and last picks as a whole.
+    // Configuration registers are gated per block of 16 queues, credits and picks as a whole.
     wire [15:0] config_clk;
     wire        credit_clk;
     wire        pick_clk;
@@ -85,7 +89,7 @@ module slice_sched #(
 
     wqs_clock_gate u_credit_gate (
         .clk         (clk),
-        .enable      (~rst_n | s0_gdeq | s0_cfg),
+        .enable      (~rst_n | s0_gdeq | s0_cfg | pick_pending),
         .test_enable (scan_en),
         .gated_clk   (credit_clk)
     );
@@ -97,16 +101,35 @@ module slice_sched #(
         .gated_clk   (pick_clk)
     );
 
+    // PENDING CREDIT TAKE
+    // The picked queue gives up its credit one cycle after the pick, so that the search does not
+    // drive every credit register. Until then the next pick sees the credit less the pending take.
+    always @(posedge credit_clk) begin
+        if (!rst_n) begin
+            pick_pending <= 1'b0;
+        end else begin
+            pick_pending <= picked;
+        end
+    end
+
+    always @(posedge pick_clk) begin
+        if (!rst_n) begin
+            pending_queue <= 8'd0;
+        end else begin
+            pending_queue <= pick_queue;
+        end
+    end
+
     // QUEUE DECODERS
     wire [QUEUES-1:0] s0_select;
     wire [QUEUES-1:0] s1_select;
-    wire [QUEUES-1:0] pick_select;
+    wire [QUEUES-1:0] pending_select;
 
     generate
         for (q = 0; q < QUEUES; q = q + 1) begin : decode
-            assign s0_select[q]   = s0_queue == q;
-            assign s1_select[q]   = s1_active & (s1_queue == q);
-            assign pick_select[q] = pick_queue == q;
+            assign s0_select[q]      = s0_queue == q;
+            assign s1_select[q]      = s1_active & (s1_queue == q);
+            assign pending_select[q] = pick_pending & (pending_queue == q);
         end
     endgenerate
 
@@ -194,7 +217,8 @@ module slice_sched #(
             wire in_group = group == s0_group;
 
             // weight and credit
-            // A pick takes one credit, after the reload of the group if no eligible queue had any.
+            // A pick reloads its group at once if no eligible queue had credit, and takes the
+            // credit of the picked queue at the next edge.
             if (q < WEIGHTED_QUEUES) begin : weighted
                 reg  [3:0] weight;
                 reg  [3:0] credit;
@@ -205,27 +229,27 @@ module slice_sched #(
                     end
                 end
 
-                wire [3:0] credit_base = (reload & in_group) ? weight : credit;
-                wire [3:0] credit_next = credit_base - {3'd0, picked & pick_select[q]};
+                wire [3:0] credit_now  = credit - {3'd0, pending_select[q]};
+                wire [3:0] credit_next = (reload & in_group) ? weight : credit_now;
 
                 always @(posedge credit_clk) begin
                     credit <= config_load ? weight_in : credit_next;
                 end
 
                 assign weight_nonzero = |weight;
-                assign credit_nonzero = |credit;
+                assign credit_nonzero = |credit_now;
             end else begin : fixed
                 reg credit;
 
-                wire credit_base = (reload & in_group) | credit;
-                wire credit_next = credit_base & ~(picked & pick_select[q]);
+                wire credit_now  = credit & ~pending_select[q];
+                wire credit_next = (reload & in_group) | credit_now;
 
                 always @(posedge credit_clk) begin
                     credit <= config_load | credit_next;
                 end
 
                 assign weight_nonzero = 1'b1;
-                assign credit_nonzero = credit;
+                assign credit_nonzero = credit_now;
             end
 
             // fold in the operation in S1
@@ -253,6 +277,7 @@ module slice_sched #(
     // Queues with credit win. Without any, the group reloads and every eligible queue competes.
     // The lower half of the search holds the queues at or after the last pick, so the first
     // set bit is the round-robin winner with wrap.
+    assign any_eligible = |eligible;
     assign any_credited = |credited;
 
     wire [QUEUES-1:0]   candidates = any_credited ? credited : eligible;
