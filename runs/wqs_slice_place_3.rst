@@ -78,3 +78,7 @@ Not run or open
   queues, so the start utilization is now 51.1%.
 - Clock tree, routing and sign-off were not run; the macros are timed by
   their typical Liberty, so these figures are estimates.
+- The top was placed again on the new slice views (``make slice-views
+  place-top report-top``): setup worst slack +54.4 ps with TNS 0, hold
+  -4.4 ps on ``rst_n`` before the clock tree, global placement overflow
+  0.0997, the same die of 414.288 x 192.24 um.
