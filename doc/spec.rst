@@ -586,8 +586,15 @@ before the first full pass.
 Slice port budgets
 ------------------
 
-The budgets of the slice ports are derived with the constraints and will be
-given here.
+Each slice port has a budget outside the slice, counted from the mean clock
+arrival at the slice's registers. The link, reset and scan pins get 500 ps,
+since they face the top's X2 and response FIFO registers a few um away in
+the spine. The fabric pins get 580 ps in and out, so that the feedthrough
+closes both at the die edge (555 ps outside the top plus the top's short
+wire) and across the channel between a north and a south slice
+(580 + 580 ps leaves 82 ps for the channel). In shift mode every slice port
+gets 1,000 ps. The derivation is in Slice outline and budgets, section
+"Port budgets".
 
 
 Floorplan
