@@ -8,7 +8,7 @@ export THREADS
 include tools/tools.mk
 
 .PHONY: all synth-slice floorplan-slice place-slice report-slice picture-slice equiv-slice early-slice \
-        check-floorplan-slice ci-slice synth-top early-top model clean FORCE
+        check-floorplan-slice ci-slice bench-top bench-slice ci synth-top early-top model clean FORCE
 
 KIT_LIBERTY := $(shell echo 'source flow/kit.tcl; puts $$kit_lib_files' | tclsh)
 MACRO_LIBERTY = $(foreach master,$(1),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
@@ -130,12 +130,21 @@ synth-top: $(TOP_NETLIST)
 
 TOP_SIGNOFF ?= signoff/wqs_top.toml
 
-early-top: $(TOP_NETLIST)
+early-top: $(TOP_NETLIST) slice-views
 	signoff run $(TOP_SIGNOFF) --early $(TOP_NETLIST)
 
 # CI
 # The slice through placement, its constraints, floorplan, scan and equivalence, and both levels' early runs.
 ci-slice: report-slice check-floorplan-slice equiv-slice early-slice early-top
+
+# The bench with its mutants at both levels; the slice is tested where it stands in the top's bench.
+bench-top:
+	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_top -j $(THREADS)
+
+bench-slice:
+	signoff run $(SLICE_SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_slice -j $(THREADS)
+
+ci: bench-top bench-slice ci-slice
 
 include flow/top.mk
 
