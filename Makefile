@@ -138,11 +138,14 @@ early-top: $(TOP_NETLIST) slice-views
 ci-slice: report-slice check-floorplan-slice equiv-slice early-slice early-top
 
 # The bench with its mutants at both levels; the slice is tested where it stands in the top's bench.
+# CI runs these two beside the flow checks (make -j3 ci), so each takes five cores of the fifteen.
+SIGNOFF_JOBS ?= 5
+
 bench-top:
-	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_top -j $(THREADS)
+	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_top -j $(SIGNOFF_JOBS)
 
 bench-slice:
-	signoff run $(SLICE_SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_slice -j $(THREADS)
+	signoff run $(SLICE_SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_slice -j $(SIGNOFF_JOBS)
 
 ci: bench-top bench-slice ci-slice
 
