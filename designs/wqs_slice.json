@@ -60,7 +60,8 @@
       "+test=exhaustion",
       "+test=credit",
       "+test=fabric",
-      "+test=reset"
+      "+test=reset",
+      "+test=sweep"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,7 +3,7 @@ package wqs_bench_pkg;
   import wqs_ref_pkg::*;
 
   // RUN SETTINGS
-  localparam longint RUN_LIMIT = 60000;      // cycles in any run
+  localparam longint RUN_LIMIT = 60000;      // cycles in a run, unless it sets its own
   localparam longint SILENCE_LIMIT = 2000;   // cycles without a response while one is owed
   localparam int     ERROR_LIMIT = 10;
   localparam int     INIT_CYCLES = 128;
@@ -27,6 +27,7 @@ package wqs_bench_pkg;
     longint      not_before;
     int          want;            // status the test asks for, or -1
     bit          keep;            // store the response for the test
+    int          burst;           // commands from this one sent in consecutive cycles
   } command_t;
 
   typedef struct {
@@ -68,11 +69,13 @@ package wqs_bench_pkg;
     logic [63:0]  seed;
     logic [63:0]  random_state;
     longint       cycle;
+    longint       run_limit;
     int           errors;
     bit           trace;
     bit           stop;
     wqs_ref       model;
     bit           exact_mode;     // responses are predicted by the model
+    bit           random_descriptors;  // the whole upper word of a descriptor is random
 
     // MESH STOPS
     int           request_credits[PORTS];
@@ -103,6 +106,7 @@ package wqs_bench_pkg;
     int           next_id;
     response_t    kept_response[int];
     longint       kept_latency[int];
+    longint       kept_send[int];
     longint       last_response_edge;
     longint       total_responses;
     longint       total_credit_pulses;
@@ -124,6 +128,7 @@ package wqs_bench_pkg;
     int           mode_writes[QUEUES];
     empty_answer_t empty_answers[$];
     longint       descriptor_serial;
+    logic [63:0]  descriptor_state;
 
     // GENERATORS
     int           held_tags[PORTS * CORES][$];
@@ -142,13 +147,16 @@ package wqs_bench_pkg;
       seed = run_seed;
       random_state = run_seed * 64'h9E3779B97F4A7C15 + 64'h1234567;
       cycle = 0;
+      run_limit = RUN_LIMIT;
       errors = 0;
       trace = 0;
       stop = 0;
       model = new;
       exact_mode = 1;
+      random_descriptors = 0;
       next_id = 0;
       descriptor_serial = 0;
+      descriptor_state = run_seed * 64'hC2B2AE3D27D4EB4F + 64'h165667B1;
       reset_edges = 0;
       release_edge = 0;
       reset_done = 0;
@@ -196,14 +204,31 @@ package wqs_bench_pkg;
     endfunction
 
     // DESCRIPTORS
+    // The low word is an invertible mix of a serial number, so descriptors
+    // never repeat, and bits [47:32] are random. Descriptors draw on a random
+    // stream of their own, which leaves the generators' choices alone.
+    function logic [31:0] mix_serial(logic [31:0] serial);
+      logic [31:0] value;
+      value = serial ^ (serial >> 16);
+      value = value * 32'h7FEB352D;
+      value = value ^ (value >> 15);
+      value = value * 32'h846CA68B;
+      return value ^ (value >> 16);
+    endfunction
+
     function logic [63:0] new_descriptor(int port, int core, int queue);
       logic [63:0] value;
       descriptor_serial++;
+      descriptor_state = descriptor_state ^ (descriptor_state << 13);
+      descriptor_state = descriptor_state ^ (descriptor_state >> 7);
+      descriptor_state = descriptor_state ^ (descriptor_state << 17);
       value[63:54] = 10'(queue);
       value[53:51] = 3'(port);
       value[50:48] = 3'(core);
-      value[47:32] = seed[15:0];
-      value[31:0] = 32'(descriptor_serial);
+      value[47:32] = descriptor_state[47:32];
+      if (random_descriptors)
+        value[63:48] = descriptor_state[63:48];
+      value[31:0] = mix_serial(32'(descriptor_serial));
       return value;
     endfunction
 
@@ -287,6 +312,7 @@ package wqs_bench_pkg;
       command.not_before = 0;
       command.want = -1;
       command.keep = 0;
+      command.burst = 0;
       return command;
     endfunction
 
@@ -318,6 +344,32 @@ package wqs_bench_pkg;
       return descriptor;
     endfunction
 
+    // The last count commands of a port leave in consecutive cycles, so they
+    // reach their slice back to back.
+    function void together(int port, int count);
+      commands[port][commands[port].size() - count].burst = count;
+    endfunction
+
+    // A burst starts only when the port holds a credit for each of its
+    // commands and all of their cores are free and distinct.
+    function bit burst_ready(int port);
+      bit taken[CORES];
+      int count;
+      count = commands[port][0].burst;
+      if (count < 2)
+        return 1;
+      if (commands[port].size() < count || request_credits[port] < count)
+        return 0;
+      for (int c = 0; c < CORES; c++)
+        taken[c] = busy[port][c];
+      for (int i = 0; i < count; i++) begin
+        if (taken[commands[port][i].req.core])
+          return 0;
+        taken[commands[port][i].req.core] = 1;
+      end
+      return 1;
+    endfunction
+
     // Each port owns the queues it fills, so the order within every queue is
     // the port's order.
     function void fill(int port, int queue, int count);
@@ -325,13 +377,21 @@ package wqs_bench_pkg;
         void'(push_enq(port, i % CORES, queue, -1));
     endfunction
 
+    // Releases take the cores in turn, so that one core holding many tags
+    // does not keep the others waiting behind it.
     function void push_releases(int port);
       int g;
-      for (int c = 0; c < CORES; c++) begin
-        g = global_core(port, 3'(c));
-        for (int i = 0; i < held_tags[g].size(); i++)
-          void'(push(port, c, OP_REL, 0, held_tags[g][i], 0, ST_OK));
-      end
+      int most;
+      most = 0;
+      for (int c = 0; c < CORES; c++)
+        if (held_tags[global_core(port, 3'(c))].size() > most)
+          most = held_tags[global_core(port, 3'(c))].size();
+      for (int i = 0; i < most; i++)
+        for (int c = 0; c < CORES; c++) begin
+          g = global_core(port, 3'(c));
+          if (i < held_tags[g].size())
+            void'(push(port, c, OP_REL, 0, held_tags[g][i], 0, ST_OK));
+        end
     endfunction
 
     function int held_tags_of_port(int port);
@@ -711,6 +771,7 @@ package wqs_bench_pkg;
       if (rec.keep) begin
         kept_response[rec.id] = rsp;
         kept_latency[rec.id] = cycle - rec.send_edge - 1;
+        kept_send[rec.id] = rec.send_edge;
       end
     endfunction
 
@@ -927,7 +988,7 @@ package wqs_bench_pkg;
               commands[p].push_back(command);
           if (commands[p].size() > 0 && !port_paused[p]) begin
             command = commands[p][0];
-            if (cycle >= command.not_before && !busy[p][command.req.core] && request_credits[p] > 0) begin
+            if (cycle >= command.not_before && !busy[p][command.req.core] && request_credits[p] > 0 && burst_ready(p)) begin
               void'(commands[p].pop_front());
               send(p, command);
               req_valid[p] = 1'b1;
@@ -945,7 +1006,7 @@ package wqs_bench_pkg;
         end
 
       // WATCHDOGS
-      if (cycle > RUN_LIMIT) begin
+      if (cycle > run_limit) begin
         fault("run limit reached");
         stop = 1;
       end

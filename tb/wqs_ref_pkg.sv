@@ -252,12 +252,13 @@ package wqs_ref_pkg;
       return -1;
     endfunction
 
-    function bit group_locked(int slice, int g, int global_core);
+    // The pick does not look at the owner, so even the owner's own GDEQ is
+    // answered LOCKED.
+    function bit group_locked(int slice, int g);
       int q;
       for (int i = 0; i < QUEUES_PER_SLICE; i++) begin
         q = slice * QUEUES_PER_SLICE + i;
-        if (group[q] == g && items[q].size() > 0 && mode[q] == MODE_ATOMIC &&
-            owner_valid[q] && owner[q] != global_core)
+        if (group[q] == g && items[q].size() > 0 && mode[q] == MODE_ATOMIC && owner_valid[q])
           return 1;
       end
       return 0;
@@ -327,7 +328,7 @@ package wqs_ref_pkg;
             end else begin
               q = group_pick(slice, r.queue[3:0]);
               if (q < 0)
-                e.status = group_locked(slice, r.queue[3:0], global_core) ? ST_LOCKED : ST_EMPTY;
+                e.status = group_locked(slice, r.queue[3:0]) ? ST_LOCKED : ST_EMPTY;
               else begin
                 credit[q]--;
                 last_pick[slice][r.queue[3:0]] = q % QUEUES_PER_SLICE;

@@ -230,6 +230,7 @@ module wqs_tb;
       "credit":     run_credit();
       "fabric":     run_fabric();
       "reset":      run_reset();
+      "sweep":      run_sweep();
       default:      bench.fault($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -161,6 +161,11 @@
     if (worst > 10)
       bench.fault($sformatf("dequeue latency of %0d cycles is above the limit of 10", worst));
 
+    // R1 round robin and answer buffer room, from every port
+    for (int p = 0; p < PORTS; p++)
+      paced_streams(p);
+    drain(1);
+
     // DR1: ENQ q1, ENQ q2, ENQ q1, DEQ q1 back to back, from 0 to 2 items
     // already in q1 and with 0 to 3 idle cycles between the requests
     for (int gap = 0; gap < 4; gap++)
@@ -195,6 +200,79 @@
       release_all(3);
     end
     bench.check_items(0);
+  endtask
+
+  // One port alone sends requests about one a cycle, each to a random slice
+  // or answered BAD_OP by the top, with the BAD_OP requests far enough apart
+  // that the answer buffer never holds two. Every response is ready at R1 at
+  // its uncontended latency, and R1 sends one response a cycle whenever one
+  // is ready, so the cycles in which the responses leave are known whatever
+  // the order among sources.
+  task automatic paced_streams(int port);
+    int id;
+    int ids[8];
+    int kinds[8];
+    int slice_latency;
+    int answer_latency;
+    longint start;
+    longint last_answer;
+    longint ready[$];
+    longint seen[$];
+    longint expected[$];
+    logic [2:0] opcode;
+    response_t rsp;
+
+    wait_idle();
+    wait_credits(port, REQUEST_CREDITS);
+    id = bench.push(port, 0, OP_ENQ, 100 + port, 0, bench.new_descriptor(port, 0, 100 + port), ST_OK);
+    wait_response(id, rsp);
+    slice_latency = bench.kept_latency[id];
+    wait_credits(port, REQUEST_CREDITS);
+    id = bench.push(port, 1, 3'd0, 0, 0, 0, ST_BAD_OP);
+    wait_response(id, rsp);
+    answer_latency = bench.kept_latency[id];
+
+    for (int round = 0; round < 24; round++) begin
+      wait_idle();
+      wait_credits(port, REQUEST_CREDITS);
+      start = bench.cycle + 2;
+      last_answer = -100;
+      for (int i = 0; i < 8; i++) begin
+        if (round < 2)
+          kinds[i] = (round == 0) ? i % 4 : 3 - i % 4;
+        else
+          kinds[i] = bench.random_below(6);
+        if (i > 0 && round >= 4)
+          start += bench.random_below(3);
+        if (kinds[i] >= SLICES && start - last_answer < 6)  // an answer waits at most 4 cycles at R1
+          kinds[i] = bench.random_below(SLICES);
+        if (kinds[i] < SLICES) begin
+          ids[i] = bench.push_at(port, i, OP_ENQ, kinds[i] * QUEUES_PER_SLICE + 100 + port, 0,
+                                 bench.new_descriptor(port, i, kinds[i] * QUEUES_PER_SLICE + 100 + port), ST_OK,
+                                 start, 7'h0);
+        end else begin
+          opcode = (kinds[i] == SLICES) ? 3'd0 : 3'd7;
+          ids[i] = bench.push_at(port, i, opcode, 0, 0, 0, ST_BAD_OP, start, 7'h0);
+          last_answer = start;
+        end
+        start++;
+      end
+      wait_idle();
+
+      ready.delete();
+      seen.delete();
+      expected.delete();
+      for (int i = 0; i < 8; i++) begin
+        ready.push_back(bench.kept_send[ids[i]] + ((kinds[i] < SLICES) ? slice_latency : answer_latency));
+        seen.push_back(bench.kept_send[ids[i]] + bench.kept_latency[ids[i]]);
+      end
+      ready.sort();
+      seen.sort();
+      foreach (ready[i])
+        expected.push_back((i > 0 && expected[i - 1] >= ready[i]) ? expected[i - 1] + 1 : ready[i]);
+      if (seen != expected)
+        bench.fault($sformatf("port %0d: a paced stream left R1 at cycles %p, not %p", port, seen, expected));
+    end
   endtask
 
   // ENQs from one port until the queue's slice has one free slot
@@ -830,4 +908,445 @@
       if (p != 4 && p != 5)
         void'(bench.push(p, 0, OP_DEQ, bench.workload_base[p] + 15, 0, 0, ST_EMPTY));
     wait_idle();
+  endtask
+
+  // SWEEP
+  // Every queue of every slice through the group pick. Port s carries the
+  // traffic of slice s and port 0 every CFG, never both into one slice at
+  // once, so the model predicts every answer.
+  localparam logic [63:0] CFG_UNUSED = 64'hFFFF_FFFF_FFFC_FC00;
+
+  task automatic run_sweep();
+    bench.run_limit = 150000;
+    start_block();
+    bench.random_descriptors = 1;
+
+    // weighted round robin, every queue in group q % 16 with weight 1 to 4
+    configure_every(0);
+    fork
+      sweep_weights(0);
+      sweep_weights(1);
+      sweep_weights(2);
+      sweep_weights(3);
+    join
+    drain(1);
+    $display("sweep: weighted round robin done at cycle %0d", bench.cycle);
+
+    // weight 0 everywhere below queue 192, whose groups must stay EMPTY
+    configure_every(4);
+    fork
+      sweep_zero_weights(0);
+      sweep_zero_weights(1);
+      sweep_zero_weights(2);
+      sweep_zero_weights(3);
+    join
+    drain(1);
+
+    // ATOMIC ownership seen by the pick, in two passes with other companions
+    for (int pass = 0; pass < 2; pass++) begin
+      configure_every(1 + pass);
+      fork
+        sweep_atomic(0, pass);
+        sweep_atomic(1, pass);
+        sweep_atomic(2, pass);
+        sweep_atomic(3, pass);
+      join
+      drain(1);
+      $display("sweep: ownership pass %0d done at cycle %0d", pass, bench.cycle);
+    end
+    sweep_mode_writes();
+    drain(1);
+    $display("sweep: mode writes done at cycle %0d", bench.cycle);
+
+    // reset values over configured queues
+    restart_block();
+    fork
+      sweep_reset(0);
+      sweep_reset(1);
+      sweep_reset(2);
+      sweep_reset(3);
+    join
+    $display("sweep: reset values done at cycle %0d", bench.cycle);
+    fork
+      sweep_full(0);
+      sweep_full(1);
+      sweep_full(2);
+      sweep_full(3);
+    join
+    drain(1);
+    $display("sweep: full slices done at cycle %0d", bench.cycle);
+    every_port_every_slice();
+    drain(1);
+    bench.check_items(1);
+  endtask
+
+  task automatic wait_port(int port);
+    while (bench.commands[port].size() > 0 || bench.port_busy(port))
+      @(negedge clk);
+  endtask
+
+  // Nothing else is sent while releases are in flight, since a request taken
+  // in the cycle that frees a tag may find that tag free or not.
+  task automatic release_port(int port);
+    wait_port(port);
+    bench.push_releases(port);
+    wait_port(port);
+  endtask
+
+  // ENQs of fresh descriptors from consecutive cores
+  function automatic void spread_fill(int port, int queue, int count, int first_core);
+    for (int i = 0; i < count; i++)
+      void'(bench.push_enq(port, (first_core + i) % CORES, queue, -1));
+  endfunction
+
+  function automatic int sweep_group(int q);
+    return 1 + q % QUEUES_PER_SLICE % 15;
+  endfunction
+
+  // Companions hold work of weight 1 in each group while a queue is tested:
+  // queues 240 to 254 in the first pass, 0 to 14 in the second.
+  function automatic bit companion(int q, int pass);
+    int local_queue;
+    local_queue = q % QUEUES_PER_SLICE;
+    return (pass == 0) ? (local_queue >= 240 && local_queue < 255) : (local_queue < 15);
+  endfunction
+
+  // An ENQ to the companion of q's group from a core of another queue of the
+  // chunk, which is free while this queue's burst goes out
+  function automatic void companion_enq(int port, int q, int pass, int member);
+    int base;
+    int companion_queue;
+    base = q - q % QUEUES_PER_SLICE;
+    companion_queue = (pass == 0) ? base + 239 + sweep_group(q) : base + sweep_group(q) - 1;
+    void'(bench.push_enq(port, 2 * ((member + 2) % 4), companion_queue, ST_OK));
+  endfunction
+
+  function automatic bit sweep_tested(int q, int pass);
+    return (pass == 0) ? (q % QUEUES_PER_SLICE < 240) : (q % QUEUES_PER_SLICE >= 240);
+  endfunction
+
+  // CFG of every queue from port 0, with random bits in the unused fields.
+  // Queues from 192 up may have a fixed weight, so they are always given
+  // weight 1. Layout 0 spreads groups and weights 1 to 4 over every block of
+  // 16 queues. Layouts 1 and 2 make the tested queues ATOMIC and the
+  // companions PARALLEL, each followed by a group write whose mode field
+  // says the opposite and must be ignored. Layout 3 makes every queue
+  // ATOMIC. Layout 4 gives weight 0 to every queue below 192 and puts the
+  // others in group 0.
+  task automatic configure_every(int layout);
+    int local_queue;
+    bit fixed;
+    int group;
+    int weight;
+    logic [63:0] words[$];
+    for (int q = 0; q < QUEUES; q++) begin
+      local_queue = q % QUEUES_PER_SLICE;
+      fixed = local_queue >= WEIGHTED_QUEUES_MIN;
+      words.delete();
+      case (layout)
+        0: begin
+          group = local_queue % 16;
+          weight = fixed ? 1 : 1 + (local_queue / 16 + local_queue % 16) % 4;
+          words.push_back(cfg_word(group, weight, MODE_PARALLEL, 1, 1));
+        end
+        1, 2: begin
+          group = sweep_group(q);
+          weight = fixed ? 1 : 3;
+          if (companion(q, layout - 1)) begin
+            words.push_back(cfg_word(group, 1, MODE_PARALLEL, 1, 1));
+            words.push_back(cfg_word(group, 1, MODE_ATOMIC, 1, 0));
+          end else if (sweep_tested(q, layout - 1)) begin
+            words.push_back(cfg_word(group, weight, MODE_ATOMIC, 1, 1));
+            words.push_back(cfg_word(group, weight, MODE_PARALLEL, 1, 0));
+          end
+        end
+        3: begin
+          words.push_back(cfg_word(sweep_group(q), fixed ? 1 : 3, MODE_ATOMIC, 1, 1));
+        end
+        default: begin
+          group = fixed ? 0 : sweep_group(q);
+          words.push_back(cfg_word(group, fixed ? 1 : 0, MODE_PARALLEL, 1, 1));
+        end
+      endcase
+      foreach (words[i])
+        void'(bench.push(0, (q + i) % CORES, OP_CFG, q, 0, words[i] | (bench.next_random() & CFG_UNUSED), ST_OK));
+    end
+    wait_idle();
+  endtask
+
+  // Groups 0 to 7 and then 8 to 15: eight items in every queue of the
+  // groups, which fills the slice, then GDEQs two by two to groups g and
+  // g + 4, in turn first and last of a burst, until every group is empty.
+  // Each queue is served through several reloads, and the model gives each
+  // pick.
+  task automatic sweep_weights(int slice);
+    int base;
+    int port;
+    base = slice * QUEUES_PER_SLICE;
+    port = slice;
+    for (int half = 0; half < 2; half++) begin
+      for (int q = 0; q < QUEUES_PER_SLICE; q++)
+        if (q % 16 / 8 == half)
+          spread_fill(port, base + q, 8, q);
+      wait_port(port);
+      for (int round = 0; round < 65; round++) begin
+        for (int g = 8 * half; g < 8 * half + 4; g++) begin
+          for (int i = 0; i < 4; i++)
+            void'(bench.push(port, (4 * g + i) % CORES, OP_GDEQ, base + g + 4 * ((i / 2) ^ (round % 2)), 0,
+                             bench.next_random(), -1));
+          bench.together(port, 4);
+        end
+        if (round % 2 == 1)
+          release_port(port);
+      end
+      release_port(port);
+    end
+  endtask
+
+  // One item in every queue: groups 1 to 15 hold only queues of weight 0 and
+  // answer EMPTY, and group 0 serves the 64 queues of weight 1.
+  task automatic sweep_zero_weights(int slice);
+    int base;
+    int port;
+    base = slice * QUEUES_PER_SLICE;
+    port = slice;
+    for (int q = 0; q < QUEUES_PER_SLICE; q++)
+      spread_fill(port, base + q, 1, q);
+    wait_port(port);
+    for (int g = 1; g < 16; g++)
+      void'(bench.push(port, g % CORES, OP_GDEQ, base + g, 0, 0, ST_EMPTY));
+    for (int i = 0; i < QUEUES_PER_SLICE - WEIGHTED_QUEUES_MIN + 1; i++) begin
+      void'(bench.push(port, i % CORES, OP_GDEQ, base, 0, 0, -1));
+      if (i % 32 == 31)
+        release_port(port);
+    end
+    release_port(port);
+  endtask
+
+  // Each tested queue q holds four items and its group has one companion
+  // with work and no credit. Four queues of four groups are tested at once,
+  // with cores A and B of their own.
+  //  1. DEQ q by core A, GDEQ right behind: q is held, the companion is served.
+  //  2. ENQ to the companion, then REL of A's only item and a GDEQ by B right
+  //     behind: q is free again and has credit, so it is served and B owns
+  //     it. The ENQ just ahead makes sure that the release is judged by the
+  //     state of q's own flow.
+  //  3. DEQ q by B. A DEQ of q by A is refused LOCKED, and a GDEQ of the
+  //     empty group 0 right behind it is answered EMPTY. Then REL of one of
+  //     B's two items and a GDEQ right behind: q stays held, the companion
+  //     is served.
+  //  4. ENQ to the companion, then REL of B's other item and a GDEQ by A
+  //     right behind, which takes the last item of q.
+  task automatic sweep_atomic(int slice, int pass);
+    int base;
+    int port;
+    int tested[$];
+    int queues[4];
+    int first_tag[4];
+    int second_tag[4];
+    int ids[4];
+    int chunk;
+    base = slice * QUEUES_PER_SLICE;
+    port = slice;
+    for (int q = 0; q < QUEUES_PER_SLICE; q++)
+      if (sweep_tested(base + q, pass))
+        tested.push_back(q);
+
+    // every companion served once, which spends its credit
+    for (int q = 0; q < QUEUES_PER_SLICE; q++)
+      if (companion(base + q, pass))
+        spread_fill(port, base + q, 3 + 2 * tested.size() / 15, q);
+    wait_port(port);
+    for (int g = 1; g < 16; g++)
+      void'(bench.push(port, g % CORES, OP_GDEQ, base + g, 0, 0, ST_OK));
+    release_port(port);
+
+    for (int start = 0; start < tested.size(); start += 4) begin
+      chunk = (tested.size() - start < 4) ? tested.size() - start : 4;
+      for (int i = 0; i < chunk; i++)
+        queues[i] = base + tested[start + i];
+
+      for (int i = 0; i < chunk; i++)
+        spread_fill(port, queues[i], 4, 4 * i);
+      for (int i = 0; i < chunk; i++) begin
+        ids[i] = bench.push(port, 2 * i, OP_DEQ, queues[i], 0, 0, ST_OK);
+        void'(bench.push(port, 2 * i + 1, OP_GDEQ, base + sweep_group(queues[i]), 0, 0, ST_OK));
+        bench.together(port, 2);
+      end
+      wait_port(port);
+
+      for (int i = 0; i < chunk; i++) begin
+        first_tag[i] = bench.kept_response[ids[i]].tag;
+        companion_enq(port, queues[i], pass, i);
+        void'(bench.push(port, 2 * i, OP_REL, 0, first_tag[i], 0, ST_OK));
+        ids[i] = bench.push(port, 2 * i + 1, OP_GDEQ, base + sweep_group(queues[i]), 0, 0, ST_OK);
+        bench.together(port, 3);
+      end
+      wait_port(port);
+
+      for (int i = 0; i < chunk; i++) begin
+        first_tag[i] = bench.kept_response[ids[i]].tag;
+        ids[i] = bench.push(port, 2 * i + 1, OP_DEQ, queues[i], 0, 0, ST_OK);
+      end
+      for (int i = 0; i < chunk; i++) begin
+        void'(bench.push(port, 2 * i, OP_DEQ, queues[i], 0, 0, ST_LOCKED));
+        void'(bench.push(port, 2 * i + 1, OP_GDEQ, base, 0, 0, ST_EMPTY));
+        bench.together(port, 2);
+      end
+      for (int i = 0; i < chunk; i++) begin
+        void'(bench.push(port, 2 * i + 1, OP_REL, 0, first_tag[i], 0, ST_OK));
+        void'(bench.push(port, 2 * i, OP_GDEQ, base + sweep_group(queues[i]), 0, 0, ST_OK));
+        bench.together(port, 2);
+      end
+      wait_port(port);
+
+      for (int i = 0; i < chunk; i++) begin
+        second_tag[i] = bench.kept_response[ids[i]].tag;
+        companion_enq(port, queues[i], pass, i);
+        void'(bench.push(port, 2 * i + 1, OP_REL, 0, second_tag[i], 0, ST_OK));
+        void'(bench.push(port, 2 * i, OP_GDEQ, base + sweep_group(queues[i]), 0, 0, ST_OK));
+        bench.together(port, 3);
+      end
+      release_port(port);
+    end
+  endtask
+
+  // A mode write clears the owner, and a GDEQ right behind it sees the flow
+  // free. Batches of 15 queues, one per group, are taken by port s, and a
+  // GDEQ of each group is then refused LOCKED. Port 0 sends each CFG with
+  // its GDEQ, which takes the last item, and a GDEQ of each group then finds
+  // it EMPTY.
+  task automatic sweep_mode_writes();
+    configure_every(3);
+    for (int start = 0; start < QUEUES_PER_SLICE; start += 15) begin
+      fork
+        mode_write_owners(0, start);
+        mode_write_owners(1, start);
+        mode_write_owners(2, start);
+        mode_write_owners(3, start);
+      join
+      group_answers(start, ST_LOCKED);
+      for (int q = start; q < start + 15 && q < QUEUES_PER_SLICE; q++)
+        for (int s = 0; s < SLICES; s++) begin
+          void'(bench.push(0, (2 * q + 2 * s) % CORES, OP_CFG, s * QUEUES_PER_SLICE + q, 0,
+                           cfg_word(0, 0, MODE_ATOMIC, 0, 1) | (bench.next_random() & (CFG_UNUSED | 64'hFF)), ST_OK));
+          void'(bench.push(0, (2 * q + 2 * s + 1) % CORES, OP_GDEQ, s * QUEUES_PER_SLICE + sweep_group(q), 0, 0, ST_OK));
+          bench.together(0, 2);
+        end
+      wait_idle();
+      group_answers(start, ST_EMPTY);
+      release_all(0);
+      for (int p = 1; p < SLICES; p++)
+        bench.push_releases(p);
+      wait_idle();
+    end
+  endtask
+
+  // One GDEQ to the group of each queue of a batch, from port s to slice s
+  task automatic group_answers(int start, int want);
+    for (int s = 0; s < SLICES; s++)
+      for (int q = start; q < start + 15 && q < QUEUES_PER_SLICE; q++)
+        void'(bench.push(s, q % CORES, OP_GDEQ, s * QUEUES_PER_SLICE + sweep_group(q), 0, 0, want));
+    wait_idle();
+  endtask
+
+  task automatic mode_write_owners(int slice, int start);
+    int q;
+    for (int i = start; i < start + 15 && i < QUEUES_PER_SLICE; i++) begin
+      q = slice * QUEUES_PER_SLICE + i;
+      spread_fill(slice, q, 2, 2 * i);
+    end
+    for (int i = start; i < start + 15 && i < QUEUES_PER_SLICE; i++)
+      void'(bench.push(slice, i % CORES, OP_DEQ, slice * QUEUES_PER_SLICE + i, 0, 0, ST_OK));
+    wait_port(slice);
+  endtask
+
+  // After reset every queue is PARALLEL in group 0 with weight 1. Upwards,
+  // each queue gets an ENQ with a GDEQ right behind, then a DEQ with two
+  // GDEQs right behind; downwards, each pick wraps past queue 255.
+  task automatic sweep_reset(int slice);
+    int base;
+    int port;
+    int c;
+    base = slice * QUEUES_PER_SLICE;
+    port = slice;
+    c = 0;
+    for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
+      void'(bench.push(port, c % CORES, OP_ENQ, base + q, 0, bench.new_descriptor(port, c % CORES, base + q), ST_OK));
+      void'(bench.push(port, (c + 1) % CORES, OP_GDEQ, base, 0, 0, ST_OK));
+      bench.together(port, 2);
+      bench.fill(port, base + q, 2);
+      void'(bench.push(port, (c + 2) % CORES, OP_DEQ, base + q, 0, 0, ST_OK));
+      void'(bench.push(port, (c + 3) % CORES, OP_GDEQ, base, 0, 0, ST_OK));
+      void'(bench.push(port, (c + 4) % CORES, OP_GDEQ, base, 0, 0, ST_EMPTY));
+      bench.together(port, 3);
+      c += 5;
+      if (q % 2 == 1)
+        release_port(port);
+    end
+    for (int q = QUEUES_PER_SLICE - 1; q >= 0; q--) begin
+      void'(bench.push(port, c % CORES, OP_ENQ, base + q, 0, bench.new_descriptor(port, c % CORES, base + q), ST_OK));
+      void'(bench.push(port, (c + 1) % CORES, OP_GDEQ, base, 0, 0, ST_OK));
+      void'(bench.push(port, (c + 2) % CORES, OP_GDEQ, base, 0, 0, ST_EMPTY));
+      bench.together(port, 3);
+      c += 3;
+      if (q % 4 == 0)
+        release_port(port);
+    end
+  endtask
+
+  // Every slot of the slice in queue 255, then for each other queue an ENQ
+  // refused FULL with a GDEQ right behind, which must not count it as work.
+  // Last, every mix of four ENQs and DEQs back to back with 0 to 3 slots
+  // free.
+  task automatic sweep_full(int slice);
+    int base;
+    int port;
+    base = slice * QUEUES_PER_SLICE;
+    port = slice;
+    bench.fill(port, base + 255, SLOTS_PER_SLICE);
+    wait_port(port);
+    for (int q = 0; q < 255; q++) begin
+      void'(bench.push(port, q % 4, OP_ENQ, base + q, 0, bench.new_descriptor(port, q % 4, base + q), ST_FULL));
+      void'(bench.push(port, q % 4 + 4, OP_GDEQ, base, 0, 0, ST_OK));
+      bench.together(port, 2);
+      void'(bench.push_enq(port, (q + 1) % 4, base + 255, ST_OK));
+      if (q % 8 == 7)
+        release_port(port);
+    end
+    release_port(port);
+
+    // with 0 to 3 slots free, four ENQs and DEQs back to back
+    for (int free = 0; free < 4; free++)
+      for (int pattern = 0; pattern < 16; pattern++) begin
+        for (int i = 0; i < free; i++)
+          void'(bench.push(port, i, OP_DEQ, base + 255, 0, 0, ST_OK));
+        release_port(port);
+        for (int i = 0; i < 4; i++)
+          if (pattern[i])
+            void'(bench.push(port, i, OP_DEQ, base + 255, 0, 0, ST_OK));
+          else
+            void'(bench.push_enq(port, i, base + 255, -1));
+        bench.together(port, 4);
+        release_port(port);
+        spread_fill(port, base + 255, SLOTS_PER_SLICE - bench.model.used_slots[slice], 0);
+        wait_port(port);
+      end
+  endtask
+
+  // Random descriptors from every port through every slice's link
+  task automatic every_port_every_slice();
+    int q;
+    for (int p = 0; p < PORTS; p++)
+      for (int s = 0; s < SLICES; s++) begin
+        q = s * QUEUES_PER_SLICE + 16 + p;
+        bench.fill(p, q, 6);
+      end
+    wait_idle();
+    for (int p = 0; p < PORTS; p++)
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 6; i++)
+          void'(bench.push(p, (s + i) % CORES, OP_DEQ, s * QUEUES_PER_SLICE + 16 + p, 0, bench.next_random(), ST_OK));
+    wait_idle();
+    release_everything();
   endtask
