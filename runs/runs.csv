@@ -11,3 +11,4 @@ top_place_2,wqs_top,detailed placement,+57.8,0,-4.2,not recorded,not routed,"die
 slice_synth_4,wqs_slice,synthesis,,,,,,"3,296.6 cells + 3,932.5 macros",wqs_slice_place_3.rst
 slice_place_3,wqs_slice,detailed placement,+67.7,0,+21.0,0.0975,not routed,"56.8% after placement",wqs_slice_place_3.rst
 top_place_3,wqs_top,detailed placement,+54.4,0,-4.4,0.0997,not routed,"die 414.288 x 192.24 um, spine 56.3%",wqs_slice_place_3.rst
+bench_mutants_1,both,bench and mutants,,,,,,,bench_mutants.rst
