@@ -6,6 +6,12 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # laypnr runs OpenROAD scripts; it exits at the end of the script and fails on a Tcl error.
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 
+# LAYOUT SETTINGS
+# Options of laypnr's own reach the OpenROAD scripts through ORFS's variables. Its tree builder spends skew on
+# setup unless a bound is given, and at the slice each ps of that came back as hold buffers on the scan paths
+# (2,632 hold buffers unbounded, 2,066 at 20 ps).
+CTS_ARGS = -max_skew 20
+
 # EQUIVALENCE
 # The reference is the RTL in word-level cells, without the scan outputs, which the RTL ties low.
 # $(call reference,TOP,LIBERTY,OUTPUT,SOURCES)
@@ -23,6 +29,12 @@ equivalence = cd $(1) && eqcheck --config job.yml > run.log 2>&1 || { grep -v de
 
 # SIMULATION
 SIMULATE = poppy sim
+
+# A run has four states, with every register at X. A netlist runs on the kit's cell models without their
+# timing checks and paths. Exit 1 is a failed check.
+# $(call simulate,BENCH,FILE LIST,DEFINES,PLUSARGS)
+simulate = $(SIMULATE) --threads $(THREADS) --build-threads $(THREADS) -f $(2) --top $(1) $(addprefix -D,$(3)) $(4)
+simulate_netlist = $(call simulate,$(1),$(2),$(3),-nospecify $(4))
 
 # PRESENCE
 # CI fails at once when one of the tools is missing, before any stage runs.
