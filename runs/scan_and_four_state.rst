@@ -1,0 +1,182 @@
+Scan shift and four-state reset runs
+====================================
+
+We shifted patterns through every scan chain of the placed netlists of
+both levels, and ran the RTL and the placed slice in four states through
+reset and a few requests. Neither check is part of the sign-off command,
+which does not trace chains, so both are the project's own.
+
+What was run
+------------
+
+- ``make scan-sim``, which writes the netlists from the slice's
+  ``3_place.odb`` and the top's ``3_2_detail_place.odb`` and runs
+  ``tests/scan/scan_shift_tb.sv`` on each level. Both netlists are of the
+  placement stage, before clock trees and routing.
+- ``make four-state``, which runs ``tests/four_state/four_state_tb.sv`` on
+  the RTL of the top with its four slices and on the placed netlist of the
+  slice alone.
+
+The netlists run on the kit's Verilog cell models (RVT, typical), copied
+under ``build/scan_sim/cells`` with the cell names of the L and SL
+thresholds. Every cell of both netlists has a model there, the clock gate
+``ICGx1`` and the tap cell included. Timing checks and paths are off, and
+each flop's output has 10 ps of delay. The memories run on the models in
+``rtl/models``. The RTL run takes the clock gate from
+``tests/models/ICGx1_ASAP7_75t_L.v`` instead (see below).
+
+The top's netlist holds the four slices as instances of ``wqs_slice``
+without contents. The top's run therefore takes the slice's netlist as
+``wqs_slice`` and checks all twenty chains, the sixteen that pass through
+the slices and the top's own four.
+
+Scan shift
+----------
+
+``scan_en`` is held at 1 and the functional inputs at 0, and every flop
+starts at X. The bench takes the count of scan flops in each netlist and
+expects the chain lengths that ``scan_stitch`` cuts from it, so a chain
+that loses or gains a flop fails even if it still shifts. Each chain gets a
+walking one, 64 alternating bits, a walking zero and 256 bits of its own
+pseudo-random sequence. A chain passes when its output stays unknown until
+exactly its length in cycles, and from then on equals its input delayed by
+that length, inverted when the length is odd (each SDFH drives QN, and
+``flow/scan.tcl`` inserts no inverters).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 28 20
+
+   * - Chains
+     - Flops each
+     - Output
+     - Result
+   * - slice 0 to 2 (and 4s to 4s+2 at the top)
+     - 1,238
+     - not inverted
+     - pass
+   * - slice 3 (and 4s+3 at the top)
+     - 1,239
+     - inverted
+     - pass
+   * - top 16
+     - 2,285
+     - inverted
+     - pass
+   * - top 17 to 19
+     - 2,286
+     - not inverted
+     - pass
+
+The slice has 4,953 scan flops in 4 chains and the top 9,143 in its own 4,
+which makes 28,955 in the twenty chains of the whole design. The slice run
+shifts for 1,599 cycles and the top run for 2,646.
+
+Four-state reset
+----------------
+
+Reset is low from the start for 16 cycles with every other input low.
+After the slices' initialization, client port 0 sends an ENQ to queue 5,
+a GDEQ of group 0 and a DEQ of queue 5 to each slice, within its request
+credits, and returns response credits. From the sixth cycle of reset to the
+end (410 cycles) the bench checks these bits at every falling edge:
+
+- at the top: ``client_req_credit``, ``client_rsp_valid``,
+  ``fabric_n_credit`` and ``fabric_s_valid``, and inside it each slice's
+  ``link_rsp_valid`` and ``link_ready`` and the fabric valid and credit
+  nets between the north and south slices (32 bits);
+- at the slice: ``link_rsp_valid``, ``link_ready``, ``fabric_n_credit``
+  and ``fabric_s_valid``.
+
+It also requires every request to be answered with no unknown bit in the
+response, all ``link_ready`` high at the end, and at least one control bit
+unknown before the first clock edge, which shows that the run did start
+from X.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - Unknown control bits after reset
+     - Responses, unknown
+     - Result
+   * - RTL, top with four slices
+     - 0 of 32 (all 32 unknown at start)
+     - 12, 0
+     - pass
+   * - placed slice
+     - 0 of 4 (all 4 unknown at start)
+     - 3, 0
+     - pass
+
+The RTL run uses the project's model of ``ICGx1_ASAP7_75t_L``, which keeps
+the gated clock low while the latched enable is unknown. With the kit's
+model the gated clock goes from 0 to X in the first cycles of reset, an RTL
+register takes that as a rising edge and loads its reset value, and a copy
+with the gates shut in reset passed. The netlist needs no such model, since
+the kit's flop goes to X on an unknown clock edge unless its data equals
+its state.
+
+Failures on bad inputs
+----------------------
+
+Each target runs a bad copy, made under ``build/``, and fails unless that
+copy fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - What the check reported
+   * - slice netlist with the SI pins of two neighbouring flops of chain 1
+       swapped (``reset_n`` and ``u_sched.queue[87].group[2]``)
+     - chain 1 output known from cycle 1,237 instead of 1,238, 156 bits
+       wrong, exit 1
+   * - top netlist with the first SI pin in the file tied low
+     - chain 18 output known from cycle 1,122 instead of 2,286, 177 bits
+       wrong, exit 1
+   * - RTL with the reset term removed from the enables of the sixteen
+       configuration gates in ``slice_sched`` (the fault of DR10)
+     - the four GDEQ responses carry unknown bits (first at cycle 160),
+       exit 1
+
+In the third case every control output stayed known. The weights and
+groups left at X reach the GDEQ's status and data, not the valid and credit
+wires, so only the check of the responses finds it. Copies with the reset
+term removed from the credit gate or the pick gate failed the same way
+(4 and 8 responses with unknown bits).
+
+Run times
+---------
+
+On 4 threads, each time including the build of the simulation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Run
+     - Time
+   * - slice shift, and its bad copy
+     - 0.7 s each
+   * - top shift with four slices, and its bad copy
+     - 1.8 s and 1.6 s
+   * - four-state RTL, and its bad copy
+     - 0.3 s and 0.2 s
+   * - four-state placed slice
+     - 0.2 s
+   * - ``make scan-sim four-state`` from an empty folder, netlists included
+     - 6.8 s
+
+Open
+----
+
+- The routed netlists are to replace the placed ones (``SCAN_SLICE_DB``
+  and ``SCAN_TOP_DB``). Hold buffers on the chains change nothing that the
+  bench expects, but an inverter would. The slice's netlist in the top's
+  run must be the one whose views the top was built on.
+- The runs have no timing. Shift timing is left to the ``shift`` mode of
+  the constraints.
+- Neither target is in ``make ci`` yet.

@@ -1,0 +1,104 @@
+.PHONY: scan-sim scan-sim-slice scan-sim-top four-state
+
+SCAN_SIM_DIR = $(BUILD)/scan_sim
+FOUR_STATE_DIR = $(BUILD)/four_state
+SIM_CELLS = $(SCAN_SIM_DIR)/cells
+SIM_MACROS = $(sort $(wildcard rtl/models/*.v))
+
+# CELL MODELS
+# The kit models its cells in the R threshold only. Run-time copies give the L and SL cells their own names,
+# and only the L copy keeps the primitives that the cells use. Each flop's output is delayed by 10 ps, so that
+# in a run without timing a flop behind more clock buffers than its neighbour still takes the old value.
+KIT_CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
+                  $(PLATFORM_DIR)/verilog/stdcell/empty.v
+FLOP_DELAY = s/^\tbuf (\(QN\?\), \(int_fwire_IQN\?\));/\tbuf \#(0.01) (\1, \2);/
+
+$(SIM_CELLS)/cells.f: $(KIT_CELL_MODELS) tests/simulation.mk
+	rm -rf $(SIM_CELLS) && mkdir -p $(SIM_CELLS)
+	for model in $(KIT_CELL_MODELS); do \
+	  name=$$(basename $$model .v); \
+	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e '$(FLOP_DELAY)' $$model > $(SIM_CELLS)/$${name}_L.v; \
+	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' -e '$(FLOP_DELAY)' -e '/^primitive/,/^endprimitive/d' $$model \
+	    > $(SIM_CELLS)/$${name}_SL.v; \
+	done
+	grep -q 'buf #(0.01) (QN' $(SIM_CELLS)/asap7sc7p5t_SEQ_*_SL.v
+	ls $(SIM_CELLS)/*.v > $@
+
+# PLACED NETLISTS
+# The routed checkpoints take the place of these once they exist.
+SCAN_SLICE_DB ?= $(SLICE_DIR)/3_place.odb
+SCAN_TOP_DB ?= $(TOP_DIR)/3_2_detail_place.odb
+
+$(SCAN_SIM_DIR)/wqs_slice.v: $(SCAN_SLICE_DB) tests/scan/netlist.tcl
+	@mkdir -p $(SCAN_SIM_DIR)
+	NETLIST_DB=$(SCAN_SLICE_DB) NETLIST_OUT=$@ $(LAYOUT) tests/scan/netlist.tcl > $(SCAN_SIM_DIR)/netlist_slice.log 2>&1 \
+	  || { tail -5 $(SCAN_SIM_DIR)/netlist_slice.log; exit 1; }
+
+$(SCAN_SIM_DIR)/wqs_top.v: $(SCAN_TOP_DB) tests/scan/netlist.tcl
+	@mkdir -p $(SCAN_SIM_DIR)
+	NETLIST_DB=$(SCAN_TOP_DB) NETLIST_OUT=$@ $(LAYOUT) tests/scan/netlist.tcl > $(SCAN_SIM_DIR)/netlist_top.log 2>&1 \
+	  || { tail -5 $(SCAN_SIM_DIR)/netlist_top.log; exit 1; }
+
+# SCAN SHIFT
+# The bench takes each level's count of scan flops and expects the chains that layout cuts from it. It must
+# pass on the netlist and fail on a copy with two neighbouring flops of a chain swapped (slice) or with a
+# chain cut (top). The top's netlist holds the slices as instances of wqs_slice, so its run takes the
+# slice's netlist too and checks all twenty chains.
+scan_sim_netlist = $(SIM_MACROS) $(SCAN_SIM_DIR)/wqs_slice.v
+slice_scan_flops = +slice_flops=$$(grep -c '^ SDFH' $(SCAN_SIM_DIR)/wqs_slice.v)
+top_scan_flops = $(slice_scan_flops) +top_flops=$$(grep -c '^ SDFH' $(SCAN_SIM_DIR)/wqs_top.v)
+chain_faults = grep -A1 -E '^chain.* [1-9][0-9]* bits wrong' $(1) && grep -q 'SCAN SHIFT FAIL' $(1)
+
+scan-sim-slice: $(SIM_CELLS)/cells.f $(SCAN_SIM_DIR)/wqs_slice.v
+	{ cat $(SIM_CELLS)/cells.f; ls $(scan_sim_netlist) tests/scan/scan_shift_tb.sv; } > $(SCAN_SIM_DIR)/slice.f
+	$(call simulate_netlist,scan_shift_tb,$(SCAN_SIM_DIR)/slice.f,,$(slice_scan_flops)) > $(SCAN_SIM_DIR)/slice.log 2>&1 \
+	  || { grep -E '^chain|SCAN|rror' $(SCAN_SIM_DIR)/slice.log; exit 1; }
+	grep -E '^chain|^[0-9]+ chains|SCAN' $(SCAN_SIM_DIR)/slice.log
+	$(PYTHON) tests/scan/swap_flops.py $(SCAN_SIM_DIR)/wqs_slice.v $(SCAN_SIM_DIR)/wqs_slice_swapped.v
+	sed 's|/wqs_slice.v$$|/wqs_slice_swapped.v|' $(SCAN_SIM_DIR)/slice.f > $(SCAN_SIM_DIR)/slice_swapped.f
+	! $(call simulate_netlist,scan_shift_tb,$(SCAN_SIM_DIR)/slice_swapped.f,,$(slice_scan_flops)) \
+	  > $(SCAN_SIM_DIR)/slice_swapped.log 2>&1
+	$(call chain_faults,$(SCAN_SIM_DIR)/slice_swapped.log)
+	@echo "scan shift: the swapped flops were caught"
+
+scan-sim-top: $(SIM_CELLS)/cells.f $(SCAN_SIM_DIR)/wqs_slice.v $(SCAN_SIM_DIR)/wqs_top.v
+	{ cat $(SIM_CELLS)/cells.f; ls $(scan_sim_netlist) $(SCAN_SIM_DIR)/wqs_top.v tests/scan/scan_shift_tb.sv; } \
+	  > $(SCAN_SIM_DIR)/top.f
+	$(call simulate_netlist,scan_shift_tb,$(SCAN_SIM_DIR)/top.f,SCAN_TOP,$(top_scan_flops)) \
+	  > $(SCAN_SIM_DIR)/top.log 2>&1 || { grep -E '^chain|SCAN|rror' $(SCAN_SIM_DIR)/top.log; exit 1; }
+	grep -E '^chain|^[0-9]+ chains|SCAN' $(SCAN_SIM_DIR)/top.log
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_SIM_DIR)/wqs_top.v > $(SCAN_SIM_DIR)/wqs_top_cut.v
+	! cmp -s $(SCAN_SIM_DIR)/wqs_top.v $(SCAN_SIM_DIR)/wqs_top_cut.v
+	sed 's|/wqs_top.v$$|/wqs_top_cut.v|' $(SCAN_SIM_DIR)/top.f > $(SCAN_SIM_DIR)/top_cut.f
+	! $(call simulate_netlist,scan_shift_tb,$(SCAN_SIM_DIR)/top_cut.f,SCAN_TOP,$(top_scan_flops)) \
+	  > $(SCAN_SIM_DIR)/top_cut.log 2>&1
+	$(call chain_faults,$(SCAN_SIM_DIR)/top_cut.log)
+	@echo "scan shift: the cut chain was caught"
+
+scan-sim: scan-sim-slice scan-sim-top
+
+# FOUR-STATE RESET
+# The RTL of the top and its slices, and the placed slice, must come out of reset with no control output
+# unknown and answer every request with known data. The RTL runs on the project's model of the clock gate. It
+# must fail on a copy of the RTL in which the configuration gates are not enabled in reset.
+FOUR_STATE_RTL = tests/models/ICGx1_ASAP7_75t_L.v $(SIM_MACROS) $(sort $(TOP_RTL) $(SLICE_RTL))
+FOUR_STATE_BAD = $(FOUR_STATE_DIR)/bad/slice_sched.v
+
+four-state: $(SIM_CELLS)/cells.f $(SCAN_SIM_DIR)/wqs_slice.v
+	@mkdir -p $(FOUR_STATE_DIR)/bad
+	ls $(FOUR_STATE_RTL) tests/four_state/four_state_tb.sv > $(FOUR_STATE_DIR)/rtl.f
+	$(call simulate,four_state_tb,$(FOUR_STATE_DIR)/rtl.f) > $(FOUR_STATE_DIR)/rtl.log 2>&1 \
+	  || { grep -v warning $(FOUR_STATE_DIR)/rtl.log; exit 1; }
+	grep -E 'control bits|requests|FOUR STATE' $(FOUR_STATE_DIR)/rtl.log
+	{ cat $(SIM_CELLS)/cells.f; ls $(scan_sim_netlist) tests/four_state/four_state_tb.sv; } > $(FOUR_STATE_DIR)/netlist.f
+	$(call simulate_netlist,four_state_tb,$(FOUR_STATE_DIR)/netlist.f,FOUR_STATE_SLICE) \
+	  > $(FOUR_STATE_DIR)/netlist.log 2>&1 \
+	  || { grep -v warning $(FOUR_STATE_DIR)/netlist.log; exit 1; }
+	grep -E 'control bits|requests|FOUR STATE' $(FOUR_STATE_DIR)/netlist.log
+	sed '/config_gate/,/endgenerate/s/~rst_n | //' rtl/slice/slice_sched.v > $(FOUR_STATE_BAD)
+	! cmp -s rtl/slice/slice_sched.v $(FOUR_STATE_BAD)
+	sed 's|^rtl/slice/slice_sched.v$$|$(FOUR_STATE_BAD)|' $(FOUR_STATE_DIR)/rtl.f > $(FOUR_STATE_DIR)/bad.f
+	! $(call simulate,four_state_tb,$(FOUR_STATE_DIR)/bad.f) > $(FOUR_STATE_DIR)/bad.log 2>&1
+	grep -E 'unknown|FOUR STATE' $(FOUR_STATE_DIR)/bad.log
+	grep -q 'FOUR STATE FAIL' $(FOUR_STATE_DIR)/bad.log
+	@echo "four-state: the configuration gates shut in reset were caught"
