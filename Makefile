@@ -7,8 +7,9 @@ export THREADS
 
 include tools/tools.mk
 
-.PHONY: all synth-slice floorplan-slice place-slice report-slice picture-slice equiv-slice early-slice \
-        check-floorplan-slice ci-slice bench-top bench-slice ci synth-top early-top model clean FORCE
+.PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice final-slice extract-slice gds-slice views-slice \
+        report-slice picture-slice picture-route-slice equiv-slice early-slice check-floorplan-slice ci-slice bench-top bench-slice ci \
+        synth-top early-top model clean FORCE
 
 KIT_LIBERTY := $(shell echo 'source flow/kit.tcl; puts $$kit_lib_files' | tclsh)
 MACRO_LIBERTY = $(foreach master,$(1),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
@@ -25,6 +26,18 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
+# KIT VIEWS
+# The run-time copy of the register file's LEF, with its M4 supply stripes 40 nm shorter at both ends (see
+# flow/kit.tcl). The count makes sure that every stripe was moved and nothing else.
+REGFILE_LEF = $(BUILD)/kit/fakeregfile_128x64.lef
+
+$(REGFILE_LEF): $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	@mkdir -p $(@D)
+	sed -E 's/RECT 0\.048 ([0-9.]+) 8\.312 ([0-9.]+) ;/RECT 0.088 \1 8.272 \2 ;/' $< > $@.new
+	test $$(grep -c 'RECT 0.088 [0-9.]* 8.272' $@.new) -eq 88
+	test $$(diff $< $@.new | grep -c '^>') -eq 88
+	mv $@.new $@
+
 # SLICE
 SLICE_DIR ?= $(BUILD)/wqs_slice
 SLICE_PARAMS ?=
@@ -34,8 +47,8 @@ SLICE_MACROS = fakeram_256x64 fakeregfile_128x64
 SLICE_SDC = constraints/wqs_slice.sdc
 SLICE_NETLIST = $(SLICE_DIR)/1_synth/wqs_slice.v
 
-$(SLICE_DIR)/stamps/synth: FORCE
-	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk flow/kit.tcl,$(SLICE_PARAMS) $(SLICE_HIERARCHY))
+$(SLICE_DIR)/stamps/synth: $(REGFILE_LEF) FORCE
+	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk flow/kit.tcl $(REGFILE_LEF),$(SLICE_PARAMS) $(SLICE_HIERARCHY))
 
 $(SLICE_NETLIST): $(SLICE_DIR)/stamps/synth
 	@test -f rtl/slice/wqs_slice.v || { echo "rtl/slice/wqs_slice.v is missing"; exit 1; }
@@ -46,8 +59,8 @@ $(SLICE_NETLIST): $(SLICE_DIR)/stamps/synth
 	$(PYTHON) flow/count_cells.py $@ > $(SLICE_DIR)/1_synth/counts.txt
 	@cat $(SLICE_DIR)/1_synth/counts.txt
 
-$(SLICE_DIR)/stamps/floorplan: $(SLICE_NETLIST) FORCE
-	$(call stamp,$(SLICE_NETLIST) $(SLICE_SDC) flow/slice/floorplan.tcl flow/kit.tcl flow/scan.tcl tools/tools.mk)
+$(SLICE_DIR)/stamps/floorplan: $(SLICE_NETLIST) $(REGFILE_LEF) FORCE
+	$(call stamp,$(SLICE_NETLIST) $(SLICE_SDC) flow/slice/floorplan.tcl flow/kit.tcl flow/scan.tcl tools/tools.mk $(REGFILE_LEF))
 
 $(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/stamps/floorplan
 	BUILD_DIR=$(SLICE_DIR) SIGNOFF_MODE=flow \
@@ -60,9 +73,83 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/stamps/place
 	BUILD_DIR=$(SLICE_DIR) SIGNOFF_MODE=flow \
 	$(LAYOUT) flow/slice/place.tcl > $(SLICE_DIR)/logs/3_place.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/3_place.log; exit 1; }
 
+$(SLICE_DIR)/stamps/cts: $(SLICE_DIR)/3_place.odb FORCE
+	$(call stamp,$(SLICE_DIR)/3_place.odb $(SLICE_SDC) flow/slice/cts.tcl flow/kit.tcl tools/tools.mk,$(CTS_ARGS))
+
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/stamps/cts
+	BUILD_DIR=$(SLICE_DIR) SIGNOFF_MODE=flow CTS_ARGS="$(CTS_ARGS)" \
+	$(LAYOUT) flow/slice/cts.tcl > $(SLICE_DIR)/logs/4_cts.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/4_cts.log; exit 1; }
+	@grep '^cts: ' $(SLICE_DIR)/logs/4_cts.log
+
+$(SLICE_DIR)/stamps/route: $(SLICE_DIR)/4_cts.odb FORCE
+	$(call stamp,$(SLICE_DIR)/4_cts.odb $(SLICE_SDC) flow/slice/route.tcl flow/kit.tcl tools/tools.mk)
+
+$(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/stamps/route
+	BUILD_DIR=$(SLICE_DIR) SIGNOFF_MODE=flow \
+	$(LAYOUT) flow/slice/route.tcl > $(SLICE_DIR)/logs/5_route.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/5_route.log; exit 1; }
+	@grep '^route: ' $(SLICE_DIR)/logs/5_route.log
+
+$(SLICE_DIR)/stamps/final: $(SLICE_DIR)/5_route.odb FORCE
+	$(call stamp,$(SLICE_DIR)/5_route.odb $(SLICE_SDC) flow/slice/final.tcl flow/kit.tcl tools/tools.mk)
+
+# The final stage writes the database, DEF and netlist together.
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/stamps/final
+	BUILD_DIR=$(SLICE_DIR) \
+	$(LAYOUT) flow/slice/final.tcl > $(SLICE_DIR)/logs/6_final.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/6_final.log; exit 1; }
+
+$(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v: $(SLICE_DIR)/6_final.odb
+
+# Extraction writes the SPEF that the views read, and reports timing in both modes at each corner.
+$(SLICE_DIR)/stamps/extract: $(SLICE_DIR)/6_final.odb FORCE
+	$(call stamp,$(SLICE_DIR)/6_final.odb $(SLICE_SDC) flow/slice/extract.tcl flow/kit.tcl tools/tools.mk)
+
+$(SLICE_DIR)/6_final.spef: $(SLICE_DIR)/stamps/extract
+	BUILD_DIR=$(SLICE_DIR) \
+	$(LAYOUT) flow/slice/extract.tcl > $(SLICE_DIR)/logs/6_extract.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/6_extract.log; exit 1; }
+	@grep '^extract: ' $(SLICE_DIR)/logs/6_extract.log
+
+# GDS
+# The kit's cell layouts replace the LEF abstracts in the routed DEF. The memories have no layout in the kit,
+# so they stay black boxes, drawn by their LEF pins.
+SLICE_LEFS = $(shell echo 'source flow/kit.tcl; puts $$kit_lef_files' | tclsh) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(REGFILE_LEF)
+SLICE_LAYOUTS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(SLICE_DIR)/stamps/gds: $(SLICE_DIR)/6_final.def FORCE
+	$(call stamp,$(SLICE_DIR)/6_final.def flow/merge_gds.py,$(SLICE_LEFS) $(SLICE_LAYOUTS))
+
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/stamps/gds
+	klayout -zz -rd def_file=$(SLICE_DIR)/6_final.def -rd top=wqs_slice -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(SLICE_LEFS)" -rd layouts="$(SLICE_LAYOUTS)" -rd allow_empty='fake.*' -rd out=$@ \
+	  -r flow/merge_gds.py > $(SLICE_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/6_gds.log; exit 1; }
+	@grep '^merge_gds: ' $(SLICE_DIR)/logs/6_gds.log
+
+# VIEWS
+# The top sees each slice through an abstract and one timing view a corner, from the routed slice. Each view
+# is written in a session of its own.
+SLICE_VIEWS ?= $(SLICE_DIR)/views
+SLICE_CORNERS = slow typical fast
+SLICE_VIEW_LIBS = $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/wqs_slice_$(corner).lib)
+
+$(SLICE_DIR)/stamps/views: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef FORCE
+	$(call stamp,$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(SLICE_SDC) flow/slice/views.tcl flow/kit.tcl tools/tools.mk)
+
+$(SLICE_VIEWS)/wqs_slice_%.lib: $(SLICE_DIR)/stamps/views
+	@mkdir -p $(SLICE_VIEWS)
+	BUILD_DIR=$(SLICE_DIR) SLICE_VIEWS=$(SLICE_VIEWS) VIEW_CORNER=$* SIGNOFF_MODE=flow \
+	$(LAYOUT) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/views_$*.log; exit 1; }
+
+$(SLICE_VIEWS)/wqs_slice.lef: $(SLICE_VIEWS)/wqs_slice_slow.lib
+
 synth-slice: $(SLICE_NETLIST)
 floorplan-slice: $(SLICE_DIR)/2_floorplan.odb
 place-slice: $(SLICE_DIR)/3_place.odb
+cts-slice: $(SLICE_DIR)/4_cts.odb
+route-slice: $(SLICE_DIR)/5_route.odb
+final-slice: $(SLICE_DIR)/6_final.odb
+extract-slice: $(SLICE_DIR)/6_final.spef
+gds-slice: $(SLICE_DIR)/6_final.gds
+views-slice: $(SLICE_VIEW_LIBS) $(SLICE_VIEWS)/wqs_slice.lef
 
 # SLICE CHECKS
 SLICE_SIGNOFF ?= signoff/wqs_slice.toml
@@ -81,6 +168,13 @@ picture-slice: $(SLICE_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_MACROS="$(SLICE_MACROS)" PICTURE_DEF=$(SLICE_DIR)/3_place.def \
 	PICTURE_WIDTH=1200 PICTURE_PNG=runs/wqs_slice_place.png openroad -exit -no_splash flow/picture.tcl \
 	  > $(SLICE_DIR)/logs/picture.log 2>&1
+
+runs/wqs_slice_route.png: $(SLICE_DIR)/6_final.def flow/slice/picture_route.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_MACROS="$(SLICE_MACROS)" PICTURE_DEF=$(SLICE_DIR)/6_final.def \
+	PICTURE_WIDTH=800 PICTURE_PNG=$@ openroad -exit -no_splash flow/slice/picture_route.tcl \
+	  > $(SLICE_DIR)/logs/picture_route.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/picture_route.log; exit 1; }
+
+picture-route-slice: runs/wqs_slice_route.png
 
 # The check must pass on the placed slice and fail on a copy with a descriptor bank turned upside down.
 check-floorplan-slice: $(SLICE_DIR)/3_place.odb
@@ -130,8 +224,24 @@ synth-top: $(TOP_NETLIST)
 
 TOP_SIGNOFF ?= signoff/wqs_top.toml
 
-early-top: $(TOP_NETLIST) slice-views
-	signoff run $(TOP_SIGNOFF) --early $(TOP_NETLIST)
+# The early run of the top times its paths into the slices by views of the placed slice, so that CI needs no
+# routed slice.
+SLICE_PLACE_VIEWS = $(SLICE_DIR)/place_views
+SLICE_PLACE_VIEW_LIBS = $(foreach corner,$(SLICE_CORNERS),$(SLICE_PLACE_VIEWS)/wqs_slice_$(corner).lib)
+
+$(SLICE_DIR)/stamps/place_views: $(SLICE_DIR)/3_place.odb FORCE
+	$(call stamp,$(SLICE_DIR)/3_place.odb $(SLICE_SDC) flow/slice/place_views.tcl flow/kit.tcl tools/tools.mk)
+
+$(SLICE_PLACE_VIEWS)/wqs_slice_%.lib: $(SLICE_DIR)/stamps/place_views
+	@mkdir -p $(SLICE_PLACE_VIEWS)
+	SLICE_DIR=$(SLICE_DIR) SLICE_VIEWS=$(SLICE_PLACE_VIEWS) VIEW_CORNER=$* SIGNOFF_MODE=flow \
+	$(LAYOUT) flow/slice/place_views.tcl > $(SLICE_DIR)/logs/place_views_$*.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/logs/place_views_$*.log; exit 1; }
+
+$(SLICE_PLACE_VIEWS)/wqs_slice.lef: $(SLICE_PLACE_VIEWS)/wqs_slice_slow.lib
+
+early-top: $(TOP_NETLIST) $(SLICE_PLACE_VIEW_LIBS) $(SLICE_PLACE_VIEWS)/wqs_slice.lef
+	signoff run $(TOP_SIGNOFF) --early $(TOP_NETLIST) -D slice_views=$(SLICE_PLACE_VIEWS)
 
 # CI
 # The slice through placement, its constraints, floorplan, scan and equivalence, and both levels' early runs.
@@ -150,6 +260,7 @@ bench-slice:
 ci: bench-top bench-slice ci-slice
 
 include flow/top.mk
+include tests/simulation.mk
 
 # MODEL
 model:

@@ -61,11 +61,11 @@ holds the following.
      - 15.12 to 102.0
      - two facing pairs along the north edge, 10 um pin channels, backs abutting
    * - register files
-     - 102.0 to 128.72
-     - two facing pairs stacked two high along the north edge
+     - 102.0 to 155.44
+     - two facing pairs in a row along the north edge, 10 um pin channels
    * - pipeline and links
-     - 128.72 to 168.048
-     - pipeline and link registers at the spine side
+     - 155.44 to 168.048
+     - pipeline and link registers at the spine side, and below the files
 
 The scheduler fills the rows below the banks. Macros keep a halo of 1.08 um
 free of rows, and each macro's lower edge sits on the 0.048 um M4 track grid,

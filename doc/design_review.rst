@@ -168,3 +168,33 @@ the link pin count and the split of the IR drop into 2% and 1%.
 
 A later change to the architecture is reviewed the same way before it is
 made.
+
+Findings from the flow
+----------------------
+
+One fault of the plan was found by a flow run rather than by the review. The
+fix changes the slice floorplan, and it has not yet had a review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - F1
+     - The four register files stacked two high form a wall from 18 um
+       above the slice's south edge to its north edge. Every net between the
+       banks and scheduler on the west and the pipeline and links on the
+       east crosses in the 17 um below it, where 735 tracks meet 751 nets
+       and the 840 or so pins of the files. The first route left 21,122
+       router markers and 6,068 shorts.
+     - high
+     - The register files stand in one row along the north edge, the
+       next-pointer files facing each other and queue state facing flow
+       state. A run-time copy of the register file's LEF ends its M4 supply
+       stripes 40 nm earlier, since the kit's stripes end 24 nm from the
+       signal pins against 40 nm of M4 spacing.
+     - slice route runs and the slice's whole sign-off run

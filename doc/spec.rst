@@ -654,12 +654,19 @@ Slice
 - The descriptor banks form two facing pairs in a row along the north edge
   in the outer part (about 88 um wide and 42 um tall). The scheduler
   registers fill the rows below them.
-- The queue-state and next-pointer files form one facing pair and the second
-  next-pointer and flow-state files another, stacked two high (about
-  27 x 67 um) in the inner part beside the pipeline logic.
+- The four register files stand in one row along the north edge, east of
+  the banks (about 53 x 34 um). The two next-pointer files face each other
+  across one pin channel and the queue-state and flow-state files across
+  the other. The plan had them stacked two high, but that left only the
+  17 um below the stack for every net between the banks and the spine side,
+  and the first route of the slice failed there (see the design review).
+- The kit's LEF of the 128x64 register file ends its M4 supply stripes 24 nm
+  from its M4 signal pins, closer than the M4 spacing of 40 nm, so every
+  route into those pins breaks a rule. The flow and the sign-off read a
+  run-time copy of that LEF in which each stripe ends 40 nm earlier.
 - The feedthrough corridor, about 15 um wide and clear of macros, runs along
-  the outer edge. With the corridor this leaves about 35 um at the spine
-  side for the pipeline and link registers.
+  the outer edge. The pipeline and link registers take the rows at the
+  spine side, below and east of the register files.
 - The link, clock, reset and scan pins are on the spine side on M4. The
   fabric pins are on the north and south edges on M5, in line with the
   corridor.

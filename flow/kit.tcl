@@ -22,7 +22,13 @@ proc macro_lib_file {master} {
     return $::kit_dir/lib/NLDM/$master.lib
 }
 
+# The register file's M4 supply stripes end 24 nm from its M4 signal pins, closer than the 40 nm that M4
+# spacing needs, so every route into those pins breaks a rule. The flow reads a run-time copy of its LEF,
+# made by the Makefile under build/kit, in which each stripe ends 40 nm earlier at both sides.
 proc macro_lef_file {master} {
+    if {$master eq "fakeregfile_128x64"} {
+        return build/kit/$master.lef
+    }
     return $::kit_dir/lef/$master.lef
 }
 

@@ -1,23 +1,8 @@
 # SLICE VIEWS
-# The top sees each slice through an abstract and one timing view a corner, all written from the placed slice.
-# They are views of the placement stage, before the slice's clock tree and routing.
-SLICE_VIEWS ?= $(SLICE_DIR)/views
-SLICE_CORNERS = slow typical fast
-SLICE_VIEW_LIBS = $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/wqs_slice_$(corner).lib)
-
+# The top is placed on the routed slice's abstract and timing views.
 .PHONY: slice-views floorplan-top grid-top place-top report-top picture-top
 
-$(SLICE_DIR)/stamps/views: $(SLICE_DIR)/3_place.odb FORCE
-	$(call stamp,$(SLICE_DIR)/3_place.odb $(SLICE_SDC) flow/top/slice_views.tcl flow/kit.tcl tools/tools.mk)
-
-$(SLICE_VIEWS)/wqs_slice_%.lib: $(SLICE_DIR)/stamps/views
-	@mkdir -p $(SLICE_VIEWS) $(SLICE_DIR)/logs
-	SLICE_DIR=$(SLICE_DIR) SLICE_VIEWS=$(SLICE_VIEWS) VIEW_CORNER=$* SIGNOFF_MODE=flow \
-	$(LAYOUT) flow/top/slice_views.tcl > $(SLICE_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/views_$*.log; exit 1; }
-
-$(SLICE_VIEWS)/wqs_slice.lef: $(SLICE_VIEWS)/wqs_slice_slow.lib
-
-slice-views: $(SLICE_VIEW_LIBS) $(SLICE_VIEWS)/wqs_slice.lef
+slice-views: views-slice
 
 # TOP LAYOUT
 # Each stage reads the checkpoint of the one before and writes its own, as .odb and .def.

@@ -12,3 +12,11 @@ slice_synth_4,wqs_slice,synthesis,,,,,,"3,296.6 cells + 3,932.5 macros",wqs_slic
 slice_place_3,wqs_slice,detailed placement,+67.7,0,+21.0,0.0975,not routed,"56.8% after placement",wqs_slice_place_3.rst
 top_place_3,wqs_top,detailed placement,+54.4,0,-4.4,0.0997,not routed,"die 414.288 x 192.24 um, spine 56.3%",wqs_slice_place_3.rst
 bench_mutants_1,both,bench and mutants,,,,,,,bench_mutants.rst
+slice_cts_1,wqs_slice,clock tree,+31.4,0,+8.2,not routed,not routed,"8,222 cells and macros, 58.3%",wqs_slice_cts_1.rst
+slice_route_1,wqs_slice,detailed route,-277.2 (global route),"-5,613.6",-13.5,"62 congested gcells, 206 after repair","19,781 router",60.7% after repair,wqs_slice_route_1.rst
+slice_route_row_b,wqs_slice,detailed route (trial outline),+50.4 (sign-off),0,+8.1,0 congested gcells,101 router,"4,375 cells, 59.2%",wqs_slice_route_1.rst
+slice_signoff_1,wqs_slice,sign-off,-51.9,"-6,587",+0.4,not read,"21,122 router, 2,428 deck","4,548 cells, 60.5%",wqs_slice_signoff_1.rst
+slice_route_row_b_lef,wqs_slice,detailed route (trial outline and LEF copy),+58.9 (sign-off),0,+5.8,0 congested gcells,0 router,"4,367 cells, 59.2%",wqs_slice_route_1.rst
+slice_route_2,wqs_slice,sign-off,+58.9,0,+5.8,0 congested gcells,0 router,"4,367 cells, 59.2%",wqs_slice_route_2.rst
+slice_route_3,wqs_slice,sign-off (PASS),+30.8,0,+7.2,0 congested gcells,0 router,"4,313 cells, 58.8%",wqs_slice_route_3.rst
+top_place_4,wqs_top,detailed placement on routed slice views,+43.9,0,-5.4,not recorded,not routed,"die 414.288 x 192.24 um",wqs_slice_route_3.rst

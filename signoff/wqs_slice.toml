@@ -3,6 +3,8 @@ design = "designs/wqs_slice.json"
 
 [files]
 synth = "build/wqs_slice/1_synth/wqs_slice.v"
+def = "build/wqs_slice/6_final.def"
+gds = "build/wqs_slice/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -10,8 +12,15 @@ model = ["rtl/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/kit/fakeregfile_128x64.lef"         # the kit's LEF with its M4 supply stripes ended 40 nm earlier
 model = ["rtl/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

@@ -78,11 +78,13 @@ foreach {west east} $banks {
     set x [expr {$x + $bank_width}]
 }
 
-# Queue state beside the first next-pointer file on top, the second next-pointer file beside flow state below.
+# The register files stand in one row along the north edge, the two next-pointer files facing each other and
+# queue state facing flow state. Stacked two high they left 17 um below them for every net that crosses
+# from the banks to the spine side, which did not route.
 lassign [master_size fakeregfile_128x64] file_width file_height
 set files_x $x
 set file_y [on_track [expr {$core_top - $file_height}]]
-foreach {west_pattern east_pattern} {*next0* *queue_state* *next1* *flow_state*} {
+foreach {west_pattern east_pattern} {*next0* *next1* *queue_state* *flow_state*} {
     set west [macros_of fakeregfile_128x64 $west_pattern]
     set east [macros_of fakeregfile_128x64 $east_pattern]
     if {[llength $west] != 1 || [llength $east] != 1} {
@@ -90,7 +92,7 @@ foreach {west_pattern east_pattern} {*next0* *queue_state* *next1* *flow_state*}
     }
     place_macro -macro_name $west -location [list $files_x $file_y] -orientation MY -exact
     place_macro -macro_name $east -location [list [expr {$files_x + $file_width + $pin_channel}] $file_y] -orientation R0 -exact
-    set file_y [expr {$file_y - $file_height}]
+    set files_x [expr {$files_x + 2 * $file_width + $pin_channel}]
 }
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -149,7 +151,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The straps stand 2.7 um apart. At 5.4 um the static drop on VSS reached 1.04% against the slice's 1%, at a
+# clock buffer between the register files on the north edge.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \

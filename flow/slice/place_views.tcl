@@ -20,6 +20,7 @@ foreach master $slice_macros {
 }
 
 # PLACED SLICE
+# These views let the top's early run time its paths into the slice before the slice is routed.
 read_db $::env(SLICE_DIR)/3_place.odb
 
 # CONSTRAINTS

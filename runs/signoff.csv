@@ -1,0 +1,17 @@
+name,figure,value
+wqs_slice,bench_dequeue_latency_cycles,9
+wqs_slice,bench_hot_queue_ops_per_cycle,1
+wqs_slice,bench_ops_per_cycle,4
+wqs_slice,bench_uniform_ops_per_cycle,3.28
+wqs_slice,cell_area_um2,4313.19
+wqs_slice,core_area_um2,14156.4
+wqs_slice,die_area_um2,14706
+wqs_slice,excepted_endpoints,0
+wqs_slice,exceptions,1
+wqs_slice,hold_slack_ns,0.007219
+wqs_slice,period_ns,1.111
+wqs_slice,power_mw,61.3581
+wqs_slice,setup_slack_ns,0.030831
+wqs_slice,synth_cells,25125
+wqs_slice,timed_endpoints,21940
+wqs_slice,wire_length_um,227063
