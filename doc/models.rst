@@ -139,9 +139,9 @@ The runs below used 4 threads on the shared 15-core machine.
 =============================  ==========  ==========  ======  ========
 Run                            States      Rules       Time    Result
 =============================  ==========  ==========  ======  ========
-message model                  8,030,764   26,415,686  103 s   no error
-message model, late change     3,115,312   10,287,164  36 s    no error
-pipeline model                 12,804,914  64,502,922  166 s   no error
+message model                  8,030,764   26,415,686  106 s   no error
+message model, late change     3,115,312   10,287,164  37 s    no error
+pipeline model                 12,804,914  64,502,922  165 s   no error
 =============================  ==========  ==========  ======  ========
 
 Every bad variant below gives a counterexample. The traces are the shortest
