@@ -91,7 +91,7 @@ Status     Value   Meaning
 OK         0       done
 EMPTY      1       DEQ or GDEQ found no work
 FULL       2       ENQ found no free descriptor slot in the slice
-LOCKED     3       DEQ found an ATOMIC flow owned by another core, or GDEQ found work only in owned ATOMIC flows
+LOCKED     3       DEQ found an ATOMIC flow owned by another core, or GDEQ could pick no queue while an owned ATOMIC flow of the group holds work
 RETRY      4       no free tag in the slice, or a release of this tag is still in flight
 BAD_TAG    5       REL of a tag that is not held, or held by another core
 BAD_OP     6       undefined opcode, CFG from a port other than 0, or CFG with mode 3
@@ -177,8 +177,9 @@ Statuses by operation
   stamped with the flow's issue count, which then advances by one (modulo
   256).
 - GDEQ: as DEQ on the queue that the group pick chooses (below). With no
-  queue to choose it answers LOCKED when the group's only work is in ATOMIC
-  flows that have an owner, else EMPTY. The pick does not look at who the
+  queue to choose it answers LOCKED when some queue of the group holds work
+  in an ATOMIC flow that has an owner, else EMPTY. A queue of weight 0 that
+  holds work does not change this. The pick does not look at who the
   owner is, so an owner reaches its own held flow with DEQ.
 - DEQ and GDEQ are answered RETRY by the top, and reach no slice, when the
   slice has no free tag. The top reserves the lowest-numbered free tag of the

@@ -213,6 +213,10 @@ Every such case is forwarded, and these are all the paths:
 - The free count is written as S2 ends, so S1 adds the operation in S2 to
   it (an ENQ there has taken a slot and a DEQ has returned one). An ENQ in
   S1 is refused FULL only when this corrected count is 0.
+- The free-list tail is written as S2 ends too. A DEQ in S1 behind a DEQ in
+  S2 links its freed slot behind the slot that the DEQ in S2 returns, not
+  behind the old tail. The pipeline model found this path missing from the
+  first list (two freed slots linked behind one tail).
 
 The same-queue compares are made in S0 against the operations in S1 and S2
 and registered, so S1 only selects. A GDEQ knows its queue only after its
@@ -220,9 +224,8 @@ pick, and its compares follow the pick inside the same budget.
 
 The critical loop runs from the next-pointer output in S2 through the lane
 select and two forward selects to the address pins of the two next-pointer
-macros and the four descriptor banks. Its logic is placed between the
-queue-state and next-pointer macros, and its budget is given under Timing
-budget.
+macros and the four descriptor banks. Its logic is placed beside the
+next-pointer files, and its budget is given under Timing budget.
 
 Group pick
 ~~~~~~~~~~
