@@ -540,6 +540,22 @@
     wait_idle();
     release_all(5);
 
+    // held flow beside a queue of weight 0: queue C ATOMIC and held, queue D
+    // of weight 0 with work; the GDEQ can pick neither and answers LOCKED
+    configure(base + 70, 11, 1, MODE_ATOMIC);
+    configure(base + 71, 11, 0, MODE_PARALLEL);
+    bench.fill(5, base + 70, 2);
+    bench.fill(5, base + 71, 2);
+    wait_idle();
+    call(5, 0, OP_DEQ, base + 70, 0, 0, ST_OK, rsp);
+    call(5, 1, OP_GDEQ, base + 11, 0, 0, ST_LOCKED, rsp);
+    release_all(5);
+    call(5, 2, OP_GDEQ, base + 11, 0, 0, ST_OK, rsp);
+    call(5, 3, OP_DEQ, base + 71, 0, 0, ST_OK, rsp);
+    call(5, 4, OP_DEQ, base + 71, 0, 0, ST_OK, rsp);
+    call(5, 5, OP_GDEQ, base + 11, 0, 0, ST_EMPTY, rsp);
+    release_all(5);
+
     // GDEQ behind an ENQ refused FULL: every descriptor of slice 3 is in
     // queue R, and queue Q is empty with credit left. The GDEQ right behind
     // an ENQ to Q that gets FULL must pop R's head.
