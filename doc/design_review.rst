@@ -101,8 +101,9 @@ plan. The plan was fixed as the table shows.
        four-state run.
      - medium
      - Every clock gate is enabled during reset.
-     - four-state simulation after reset (planned for the first full pass,
-       not yet run), bench run reset
+     - four-state simulation after reset (``make four-state``, which also
+       fails on a copy whose gates are not enabled in reset), bench run
+       reset
    * - DR11
      - GDEQs from cores d and e right behind the take of ATOMIC queue q1 by
        core c answer LOCKED while q2 to q4 of the same group hold work.
