@@ -72,3 +72,70 @@ Caveats
   has not been run, and the notes on this kit say hold inside a block was 4
   to 6 ps worse there.
 - The top has not been routed.
+
+Report excerpts
+---------------
+
+The verdict, from the sign-off command's log::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  structure    6 of 6 items passed, 37 s
+   PASS  design       14 of 14 items passed, 62 s
+   PASS  equiv        6 of 6 items passed, 73 s
+   PASS  electrical   13 of 13 items passed, 108 s
+   PASS  parasitics   3 of 3 items passed, 110 s
+   PASS  grid         7 of 7 items passed, 115 s
+   PASS  slack        36 of 36 items passed, 116 s
+   PASS  corners      11 of 11 items passed, 118 s
+   PASS  lvs          7 of 7 items passed, 144 s
+   PASS  placement    4 of 4 items passed, 198 s
+   PASS  crossings    2 of 2 items passed, 265 s
+   PASS  routing      6 of 6 items passed, 280 s
+   PASS  coverage     3 of 3 items passed, 281 s
+   PASS  exceptions   3 of 3 items passed, 290 s
+   PASS  constrained  19 of 19 items passed, 290 s
+   PASS  clocks       10 of 10 items passed, 290 s
+   PASS  rtl          6 of 6 items passed, 290 s
+   PASS  sdc          20 of 20 items passed, 291 s
+   PASS  power        3 of 3 items passed, 348 s
+   PASS  macros       11 of 11 items passed, 382 s
+   PASS  bench        15 of 15 items passed, 406 s
+   PASS  ir           2 of 2 items passed, 438 s
+   PASS  gatesim      24 of 24 items passed, 479 s
+   PASS  drc          3 of 3 items passed, 483 s
+   PASS  mutants      2 of 2 items passed, 509 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        the design's goal.claimed (4.0) is not judged; this run gives 4; no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS wqs_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The worst setup path at SS (func), start and end::
+
+   Startpoint: u_pipe.s1_queue[4]$_SDFF_PP0_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_pipe.s1_same_s3$_SDFF_PP0_
+             (rising edge-triggered flip-flop clocked by clk)
+        2    1.2378    0.0139    0.0225    0.5707 ^ _15407_/Y (OR2x2_ASAP7_75t_L)
+        3    7.1327    0.0296    0.0313    0.6020 ^ _15414_/Y (OR3x4_ASAP7_75t_L)
+        1    1.1275    0.0153    0.0347    0.6367 ^ _15438_/Y (OA22x2_ASAP7_75t_L)
+      ...
+                                           1.2737   data required time
+   -------------------------------------------------------------------------------------
+                                           1.2737   data required time
+                                          -1.2429   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0308   slack (MET)
+
+The worst hold path at FF (func)::
+
+   Startpoint: u_pipe.s1_data[44]$_SDFF_PP0_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_bank1.u_macro (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   -------------------------------------------------------------------------------------
+                                           0.0072   slack (MET)
