@@ -247,15 +247,15 @@ early-top: $(TOP_NETLIST) $(SLICE_PLACE_VIEW_LIBS) $(SLICE_PLACE_VIEWS)/wqs_slic
 # The slice through placement, its constraints, floorplan, scan and equivalence, and both levels' early runs.
 ci-slice: report-slice check-floorplan-slice equiv-slice early-slice early-top
 
-# The bench with its mutants at both levels; the slice is tested where it stands in the top's bench.
+# The bench with its mutants and coverage at both levels; the slice is tested where it stands in the top's bench.
 # CI runs these two beside the flow checks (make -j3 ci), so each takes five cores of the fifteen.
 SIGNOFF_JOBS ?= 5
 
 bench-top:
-	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_top -j $(SIGNOFF_JOBS)
+	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench_top -j $(SIGNOFF_JOBS)
 
 bench-slice:
-	signoff run $(SLICE_SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_slice -j $(SIGNOFF_JOBS)
+	signoff run $(SLICE_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench_slice -j $(SIGNOFF_JOBS)
 
 ci: bench-top bench-slice ci-slice
 
