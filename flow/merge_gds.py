@@ -6,9 +6,10 @@ import pya
 
 # SETTINGS
 # The caller passes these with -rd: the routed DEF, its top cell, the technology file, the LEFs, the cell
-# layouts, the pattern of cells that may stay empty, and the GDS to write.
-settings = {name: globals().get(name, "") for name in ("def_file", "top", "tech", "lefs", "layouts", "allow_empty", "out")}
-missing = [name for name, value in settings.items() if not value and name != "allow_empty"]
+# layouts, the layouts of hardened blocks, the pattern of cells that may stay empty, and the GDS to write.
+optional = ("blocks", "allow_empty")
+settings = {name: globals().get(name, "") for name in ("def_file", "top", "tech", "lefs", "layouts", "blocks", "allow_empty", "out")}
+missing = [name for name, value in settings.items() if not value and name not in optional]
 if missing:
     print(f"merge_gds: missing settings {', '.join(missing)}")
     sys.exit(1)
@@ -35,6 +36,14 @@ for cell in layout.each_cell():
         cell.clear()
 for path in settings["layouts"].split():
     layout.read(path)
+
+# HARDENED BLOCKS
+# A block's GDS holds its own copies of the kit's cells and of the vias, which have the same names and
+# content as those above. Its cells replace the ones of the same name, so that no shape is drawn twice.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for path in settings["blocks"].split():
+    layout.read(path, block_options)
 
 merged = pya.Layout()
 merged.dbu = layout.dbu

@@ -1,6 +1,6 @@
 # SLICE VIEWS
 # The top is placed on the routed slice's abstract and timing views.
-.PHONY: slice-views floorplan-top grid-top place-top report-top picture-top
+.PHONY: slice-views floorplan-top grid-top place-top report-top picture-top cts-top route-top final-top extract-top gds-top
 
 slice-views: views-slice
 
@@ -11,7 +11,7 @@ TOP_VIEWS = $(SLICE_VIEWS)/wqs_slice.lef $(SLICE_VIEWS)/wqs_slice_slow.lib
 
 define top_stage
 	@mkdir -p $(TOP_DIR)/logs
-	BUILD_DIR=$(TOP_DIR) SLICE_VIEWS=$(SLICE_VIEWS) SIGNOFF_MODE=$(2) \
+	BUILD_DIR=$(TOP_DIR) SLICE_VIEWS=$(SLICE_VIEWS) SIGNOFF_MODE=$(2) CTS_ARGS="$(CTS_ARGS)" \
 	$(LAYOUT) flow/top/$(1).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 || { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }
 endef
 
@@ -43,10 +43,66 @@ $(TOP_DIR)/reports/place_setup.rpt: $(TOP_DIR)/3_2_detail_place.odb flow/top/rep
 	$(call top_stage,report_place,func)
 	@grep -E "^(setup|worst slack|tns|spine utilization)" $(TOP_DIR)/logs/report_place.log
 
+# The tree and the router time with the slice's slow and fast views.
+TOP_CORNER_VIEWS = $(TOP_VIEWS) $(SLICE_VIEWS)/wqs_slice_fast.lib
+
+$(TOP_DIR)/stamps/cts: $(TOP_DIR)/3_2_detail_place.odb $(TOP_CORNER_VIEWS) FORCE
+	$(call stamp,$(TOP_DIR)/3_2_detail_place.odb $(TOP_SDC) $(TOP_CORNER_VIEWS) flow/top/cts.tcl flow/kit.tcl tools/tools.mk,$(CTS_ARGS))
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts
+	$(call top_stage,cts,flow)
+	@grep '^cts: ' $(TOP_DIR)/logs/cts.log
+
+$(TOP_DIR)/stamps/route: $(TOP_DIR)/4_cts.odb FORCE
+	$(call stamp,$(TOP_DIR)/4_cts.odb $(TOP_SDC) $(TOP_CORNER_VIEWS) flow/top/route.tcl flow/kit.tcl tools/tools.mk)
+
+# Detailed routing of the top takes 8 threads.
+$(TOP_DIR)/5_route.odb: private THREADS = 8
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
+	$(call top_stage,route,flow)
+	@grep '^route: ' $(TOP_DIR)/logs/route.log
+
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/5_route.odb FORCE
+	$(call stamp,$(TOP_DIR)/5_route.odb flow/top/final.tcl flow/kit.tcl tools/tools.mk)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/final
+	$(call top_stage,final,flow)
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
+
+$(TOP_DIR)/stamps/extract: $(TOP_DIR)/6_final.odb $(SLICE_VIEW_LIBS) FORCE
+	$(call stamp,$(TOP_DIR)/6_final.odb $(TOP_SDC) $(SLICE_VIEW_LIBS) flow/top/extract.tcl flow/kit.tcl tools/tools.mk)
+
+$(TOP_DIR)/6_final.spef: $(TOP_DIR)/stamps/extract
+	$(call top_stage,extract,func)
+	@grep '^extract: ' $(TOP_DIR)/logs/extract.log
+
+# GDS
+# The top's DEF is drawn from the kit's cell layouts, and each slice's abstract is replaced by the routed
+# slice's own GDS. The memories stay black boxes. The slice's GDS is hashed into the stamp but is no
+# prerequisite, so that this target never streams it again. The slice's sign-off holds for that file alone.
+TOP_LEFS = $(shell echo 'source flow/kit.tcl; puts $$kit_lef_files' | tclsh) \
+	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_VIEWS)/wqs_slice.lef
+TOP_BLOCK_LAYOUTS = $(SLICE_DIR)/6_final.gds
+
+$(TOP_DIR)/stamps/gds: $(TOP_DIR)/6_final.def FORCE
+	$(call stamp,$(TOP_DIR)/6_final.def $(TOP_BLOCK_LAYOUTS) flow/merge_gds.py,$(TOP_LEFS) $(SLICE_LAYOUTS))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/gds
+	klayout -zz -rd def_file=$(TOP_DIR)/6_final.def -rd top=wqs_top -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TOP_LEFS)" -rd layouts="$(SLICE_LAYOUTS)" -rd blocks="$(TOP_BLOCK_LAYOUTS)" -rd allow_empty='fake.*' \
+	  -rd out=$@ -r flow/merge_gds.py > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	@grep '^merge_gds: ' $(TOP_DIR)/logs/gds.log
+
 floorplan-top: $(TOP_DIR)/2_1_floorplan.odb
 grid-top: $(TOP_DIR)/2_2_grid.odb
 place-top: $(TOP_DIR)/3_2_detail_place.odb
 report-top: $(TOP_DIR)/reports/place_setup.rpt
+cts-top: $(TOP_DIR)/4_cts.odb
+route-top: $(TOP_DIR)/5_route.odb
+final-top: $(TOP_DIR)/6_final.odb
+extract-top: $(TOP_DIR)/6_final.spef
+gds-top: $(TOP_DIR)/6_final.gds
 
 # PICTURE
 runs/wqs_top_place.png: $(TOP_DIR)/3_2_detail_place.odb flow/top/picture.tcl

@@ -20,3 +20,10 @@ slice_route_row_b_lef,wqs_slice,detailed route (trial outline and LEF copy),+58.
 slice_route_2,wqs_slice,sign-off,+58.9,0,+5.8,0 congested gcells,0 router,"4,367 cells, 59.2%",wqs_slice_route_2.rst
 slice_route_3,wqs_slice,sign-off (PASS),+30.8,0,+7.2,0 congested gcells,0 router,"4,313 cells, 58.8%",wqs_slice_route_3.rst
 top_place_4,wqs_top,detailed placement on routed slice views,+43.9,0,-5.4,not recorded,not routed,"die 414.288 x 192.24 um",wqs_slice_route_3.rst
+top_cts_1,wqs_top,clock tree (no port buffers),+2.2,0,+7.8,not routed,not routed,"6,232 hold buffers",wqs_top_route_1.rst
+top_route_1,wqs_top,sign-off slack and routing (no port buffers),+35.2 (sign-off),0,+6.9,0 congested gcells,0 router,"38,103 cells, 6,339.7 um2",wqs_top_route_1.rst
+top_route_2,wqs_top,extraction (every port buffered),-19.7,-108.9,+6.8,0 congested gcells,0 router,not read,wqs_top_route_1.rst
+top_cts_3,wqs_top,clock tree (ports to logic buffered),+112.1,0,+10.0,not routed,not routed,"6,353 hold buffers",wqs_top_route_1.rst
+top_route_3,wqs_top,sign-off slack and routing (ports to logic buffered),+91.6 (sign-off),0,+7.7,0 congested gcells,0 router,"38,459 cells, 6,350.3 um2",wqs_top_route_1.rst
+top_route_4,wqs_top,sign-off slack and routing (every port buffered),-10.4 (sign-off),-35.3,+9.6 (extraction),0 congested gcells,0 router,"40,956 cells, 6,552.9 um2",wqs_top_route_1.rst
+top_signoff_1,wqs_top,sign-off (FAIL: structure drc electrical record),+91.6,0,+7.7,0 congested gcells,"0 router, 886 deck","38,459 cells, 6,350.3 um2",wqs_top_route_1.rst

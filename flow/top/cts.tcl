@@ -1,0 +1,194 @@
+source flow/kit.tcl
+set build $::env(BUILD_DIR)
+set slice_views $::env(SLICE_VIEWS)
+set sdc constraints/wqs_top.sdc
+
+# DESIGN
+# Repair sees the slow corner for setup and the fast one for hold. Each slice brings its own view for each
+# corner, the in-flight memories one view for both.
+define_corners slow fast
+read_db $build/3_2_detail_place.odb
+foreach lib $kit_lib_files {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+read_liberty -corner slow [macro_lib_file fakeregfile_64x64]
+read_liberty -corner fast [macro_lib_file fakeregfile_64x64]
+read_liberty -corner slow $slice_views/wqs_slice_slow.lib
+read_liberty -corner fast $slice_views/wqs_slice_fast.lib
+read_sdc $sdc
+source $kit_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_dont_use $kit_dont_use
+
+# The tree runs on M4 to M7 in the spine, so its wires are estimated as M5.
+set_wire_rc -clock -layer M5
+
+# PORT BUFFERS
+# Placement wired the client ports straight to logic. Each such port gets a buffer of its own ahead of the
+# tree, so that the tree and the repairs after it see the buffers in their places. Ports that reach only the
+# slices or a buffer are held apart. The spine has the only rows, so a buffer on a fabric port stood up to
+# 170 um from the slice pin and the port, and at SS 255 pins broke the slew limit and the feedthroughs missed.
+set block [ord::get_db_block]
+set held_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![regexp {^BUF} [$master getName]]} {
+            set logic 1
+        }
+    }
+    if {!$logic} {
+        lappend held_nets [$net getName]
+    }
+}
+puts "cts: [llength $held_nets] port nets reach no logic and get no port buffer"
+set_dont_touch [get_nets $held_nets]
+estimate_parasitics -placement
+buffer_ports
+unset_dont_touch [get_nets $held_nets]
+detailed_placement
+
+# MEMORY CLOCK PINS
+# The slices stay on the clock net, and the tree balances them by the insertion delay of their views. The
+# in-flight memories would get a branch of their own, clocked well ahead of the registers, so their clock pins
+# are taken off the net and hung on the register tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set memory_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_64x64"} {
+        lappend memory_pins $iterm
+    }
+}
+foreach iterm $memory_pins {
+    $iterm disconnect
+}
+puts "cts: [llength $memory_pins] memory clock pins taken off the clock net"
+
+# CLOCK TREE
+clock_tree_synthesis {*}$::env(CTS_ARGS)
+report_cts
+
+# LEAF BUFFERS
+# The tree is walked from the clock port through its buffers and inverters. A leaf drives registers.
+set leaves {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set next [[$inst findITerm Y] getNet]
+        foreach load [$next getITerms] {
+            if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                lappend leaves $inst
+                break
+            }
+        }
+        lappend pending $next
+    }
+}
+puts "cts: [llength $leaves] leaf buffers"
+
+# MEMORY CLOCK BRANCHES
+# Each memory gets a buffer of its own for its two clock pins, placed at the pins and fed from the net that
+# feeds the nearest leaf buffer. Each feed net takes one memory only.
+set memories {}
+foreach iterm $memory_pins {
+    dict lappend memories [$iterm getInst] $iterm
+}
+set memory_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set feeds {}
+dict for {memory pins} $memories {
+    set pin_box [[lindex $pins 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest ""
+    set best 0
+    foreach leaf $leaves {
+        if {[[$leaf findITerm A] getNet] in $feeds} {
+            continue
+        }
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    if {![string match BUF* [[$nearest getMaster] getName]]} {
+        error "cts: the leaf [$nearest getName] near [$memory getName] inverts"
+    }
+    set feed [[$nearest findITerm A] getNet]
+    lappend feeds $feed
+    set name [string map {.u_macro {}} [$memory getName]]
+    set buffer [odb::dbInst_create $block $memory_buffer ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+    puts "cts: [$memory getName] hangs on [$feed getName] beside [$nearest getName]"
+}
+global_connect
+detailed_placement
+
+# CONSTRAINTS BEHIND THE TREE
+# Port budgets now count from the mean arrival of the registers' clock.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
+foreach corner {slow fast} {
+    puts [format "cts: %s register clock mean %.1f" $corner [mean_clock_arrival clk $corner]]
+    foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+        report_arrival -scene $corner -digits 1 [get_pins $slice/clk]
+    }
+    foreach iterm $memory_pins {
+        report_arrival -scene $corner -digits 1 [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+# Setup at the slow corner and hold at the fast one, with 10 ps of hold kept in hand for the routes to come.
+repair_timing -setup_margin 0 -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# CHECKPOINT
+write_db $build/4_cts.odb
+write_def $build/4_cts.def
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -scenes slow -digits 1
+report_clock_skew -scenes fast -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach mode {flow func shift} {
+    set ::SIGNOFF_MODE $mode
+    read_sdc $sdc
+    foreach corner {slow fast} {
+        puts [format "cts: %s %s setup %.1f tns %.1f hold %.1f tns %.1f" $mode $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
+}
