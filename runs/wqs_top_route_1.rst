@@ -226,3 +226,7 @@ Open items
   the slice's sign-off would have to be run again on it. ``gds-top`` reads
   the slice's GDS without remaking it.
 - Flat timing across the slices has not been run.
+
+The picture of the routed top is ``runs/wqs_top_route.png``, drawn by
+``flow/top/picture.tcl`` from ``build/wqs_top/6_final.def``. It shows the
+client nets on M7 over the south slices, beside the spine.
