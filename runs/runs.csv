@@ -27,3 +27,4 @@ top_cts_3,wqs_top,clock tree (ports to logic buffered),+112.1,0,+10.0,not routed
 top_route_3,wqs_top,sign-off slack and routing (ports to logic buffered),+91.6 (sign-off),0,+7.7,0 congested gcells,0 router,"38,459 cells, 6,350.3 um2",wqs_top_route_1.rst
 top_route_4,wqs_top,sign-off slack and routing (every port buffered),-10.4 (sign-off),-35.3,+9.6 (extraction),0 congested gcells,0 router,"40,956 cells, 6,552.9 um2",wqs_top_route_1.rst
 top_signoff_1,wqs_top,sign-off (FAIL: structure drc electrical record),+91.6,0,+7.7,0 congested gcells,"0 router, 886 deck","38,459 cells, 6,350.3 um2",wqs_top_route_1.rst
+top_signoff_2,wqs_top,sign-off (open: drc electrical),+91.6,0,+7.7,0 congested gcells,"0 router, deck open","38,459 cells, 6,350.3 um2",wqs_top_route_1.rst

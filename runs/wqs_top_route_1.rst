@@ -230,3 +230,27 @@ Open items
 The picture of the routed top is ``runs/wqs_top_route.png``, drawn by
 ``flow/top/picture.tcl`` from ``build/wqs_top/6_final.def``. It shows the
 client nets on M7 over the south slices, beside the spine.
+
+Second whole sign-off, with the record
+--------------------------------------
+
+After the unread request bits were listed under ``[[allow]]`` and the top's
+three misses were entered in ``signoff/pending``, the whole run was
+repeated with ``--record`` (``signoff run signoff/wqs_top.toml -j 12
+--record``, 12 minutes 43 seconds) on the same layout:
+
+::
+
+   OPEN  electrical   12 of 13 items passed, 106 s
+   OPEN  drc          3 of 5 items passed, 759 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+         fail pending/*: nothing fails under the pending row wqs_top:record: remove the row
+   SIGNOFF FAIL wqs_top (not signed off): 27 passed; failed: record; open: drc, electrical
+
+The run wrote the top's figures to ``runs/signoff.csv``, so the record row
+was taken out of ``signoff/pending``. The remaining misses are the two
+pending rows, drc and electrical. Power with the four slices at their own
+run's 61.4 mW is 293.5 mW (an estimate, since it rests on the memories' 3 mW
+each), setup slack +91.6 ps and hold slack +7.7 ps.
