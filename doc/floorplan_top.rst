@@ -53,17 +53,25 @@ east side.
      - 2 slices, spine and margins
      - 414.288 x 192.24 um
    * - core
-     - die less 4.32 um on each side
-     - 405.648 x 183.6 um
+     - die less 0.27 um on each side
+     - 413.748 x 191.7 um
 
 The current values come from the netlist of the present top RTL, whose cell
 area (4,562 um2 before the scan swap) is above the 4,000 um2 of the
 estimate, so the spine is 64.8 um wide rather than about 52 um and the die
 is about 414 um wide, 2.16 times its height.
 
-Placement rows exist only in the spine. The rows that ``initialize_floorplan``
-lays across the core are cut back to the spine's width, so no top cell lands
-in the channel, where the fabric wires cross between the slices.
+Placement rows exist in the spine and in four short bands beside the die
+edge. The rows that ``initialize_floorplan`` lays across the core are cut
+back to the spine's width and to the spine's height of 183.6 um, for which
+its width was sized, so no top cell lands in the channel, where the fabric
+wires cross between the slices. The core reaches to within a row of the die
+edge so that the bands fit between each slice and the edge. Each band lies
+over the fabric pins of one slice, 6 um wider than the pins on either side,
+and ends two rows short of the slice (24.4 x 3.5 um at present). The bands
+hold the buffers of the fabric ports, one for each port, a few um from both
+the top's pin and the slice's pin. The placer leaves the bands empty, since
+nothing else in the top connects there.
 
 Slices and macros
 -----------------
@@ -100,8 +108,9 @@ of the spine's M5 window, with ``clk`` at its centre.
 Every fabric pin of the top lies straight above the ``fabric_n`` pin of a
 north slice, or straight below the ``fabric_s`` pin of a south slice, on the
 slice pin's layer. The wire from the top's pin to the slice is therefore a
-straight run across the 4.32 um margin, and the hop between a north and a
-south slice a straight run across the channel.
+short run across the 4.32 um margin through the port's buffer in the band,
+and the hop between a north and a south slice a straight run across the
+channel.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +169,7 @@ the top, where the bump sites feed it.
      - Joined to
    * - M1, M2
      - 0.018 um rails, 0.54 um
-     - spine rows
+     - spine and band rows
      - each other, and M5
    * - M5
      - 0.12 um straps, 5.4 um
@@ -170,8 +179,12 @@ the top, where the bump sites feed it.
      - 0.12 um straps, 2.16 um
      - each in-flight macro
      - its M4 supply bars, and M8
+   * - M5 at the bands
+     - 0.12 um straps, one pair at each end
+     - each band, cut back by the slices
+     - band rails, and M8
    * - M8
-     - 1.6 um straps, 10.8 um
+     - 0.62 um straps, 4.32 um
      - whole die
      - slice M5 pins, spine M5, M9
    * - M9
@@ -182,9 +195,22 @@ the top, where the bump sites feed it.
 The stacked vias from M5 to M8 use a cut pitch of 0.078 um, because the V6
 cuts need 45 nm apart and the default arrays stand 34 nm apart. The vias
 from M8 to M9 use a cut pitch of 0.114 um. M5 straps stay out of the
-channel, so that the fabric wires cross it on M5 unhindered. The kit gives
-M8 and M9 no resistance, so every stage sets 8.4e-3 and 8.9e-3 from the
+channel, so that the fabric wires cross it on M5 unhindered, except for the
+band straps beside the fabric pins. The spine's M5 straps stop at the ends of
+the spine rows, clear of the client pins on the south edge. The kit gives M8
+and M9 no resistance, so every stage sets 8.4e-3 and 8.9e-3 from the
 extraction rules.
+
+A stacked via from M5 to M8 takes the height of the M8 strap in its M6 and
+M7 pads, and neither layer may be wider than 640 nm across its direction
+(M6.W.2, M7.W.2). The M8 straps are therefore 0.62 um wide, which gives
+eight cuts in each of V5, V6 and V7 and a 600 nm M6 pad. Their pitch of
+4.32 um is a multiple of the slices' outline steps, and their offset keeps
+them clear of the ends of the slices' M5 pins and of the spine straps that
+the in-flight macros cut. Every stacked via is then whole, with V6 and V7 in
+line, which V7.M7.EN.1 requires. A VDD and a VSS strap lie in each band.
+With the 1.6 um straps of the first runs, the pads were 1.536 um tall and
+the partial vias at strap ends put V7 cuts outside the M7 pad.
 
 Scan and placement
 ------------------
@@ -206,11 +232,5 @@ ends rather than stopping at the worst one.
 Open items
 ----------
 
-- The slice's views come from its placed database, before its clock tree
-  and routing. Timing at the top is an estimate until the views of the
-  routed slice replace them.
-- Routing has not been run. The stacked vias from M8 to the slices' M5
-  straps take some M6 and M7 capacity over slices 2 and 3, where the client
-  nets cross.
 - The top's cell area sets the spine and so the die, which are wider than
   the estimate while the top RTL is above its planned size.

@@ -109,4 +109,9 @@ runs/wqs_top_place.png: $(TOP_DIR)/3_2_detail_place.odb flow/top/picture.tcl
 	PICTURE_DEF=$(TOP_DIR)/3_2_detail_place.def PICTURE_PNG=$@ SLICE_VIEWS=$(SLICE_VIEWS) QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_splash flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
 
-picture-top: runs/wqs_top_place.png
+runs/wqs_top_route.png: $(TOP_DIR)/6_final.def flow/top/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/6_final.def PICTURE_PNG=$@ SLICE_VIEWS=$(SLICE_VIEWS) QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash flow/top/picture.tcl > $(TOP_DIR)/logs/picture_route.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/picture_route.log; exit 1; }
+
+picture-top: runs/wqs_top_place.png runs/wqs_top_route.png

@@ -26,10 +26,9 @@ set_dont_use $kit_dont_use
 set_wire_rc -clock -layer M5
 
 # PORT BUFFERS
-# Placement wired the client ports straight to logic. Each such port gets a buffer of its own ahead of the
-# tree, so that the tree and the repairs after it see the buffers in their places. Ports that reach only the
-# slices or a buffer are held apart. The spine has the only rows, so a buffer on a fabric port stood up to
-# 170 um from the slice pin and the port, and at SS 255 pins broke the slew limit and the feedthroughs missed.
+# Every port gets a buffer of its own ahead of the tree, so that the tree and the repairs after it see the
+# buffers in their places. A fabric port's buffer lands in the band of rows between its slice and the die edge.
+# Ports whose nets reach only buffers already are held apart.
 set block [ord::get_db_block]
 set held_nets {}
 foreach bterm [$block getBTerms] {
@@ -37,22 +36,25 @@ foreach bterm [$block getBTerms] {
     if {[$net getSigType] in {POWER GROUND CLOCK}} {
         continue
     }
-    set logic 0
+    set buffered 1
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$master isBlock] && ![regexp {^BUF} [$master getName]]} {
-            set logic 1
+        if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 0
         }
     }
-    if {!$logic} {
+    if {$buffered} {
         lappend held_nets [$net getName]
     }
 }
-puts "cts: [llength $held_nets] port nets reach no logic and get no port buffer"
-set_dont_touch [get_nets $held_nets]
+puts "cts: [llength $held_nets] port nets reach only buffers and get no port buffer"
+if {[llength $held_nets]} {
+    set_dont_touch [get_nets $held_nets]
+}
 estimate_parasitics -placement
 buffer_ports
-unset_dont_touch [get_nets $held_nets]
+if {[llength $held_nets]} {
+    unset_dont_touch [get_nets $held_nets]
+}
 detailed_placement
 
 # MEMORY CLOCK PINS

@@ -76,25 +76,13 @@ set die_height [snap_up $die_height $row_height]
 puts [format "top area: %.0f um2 of cells (%d scan flops), %.0f um2 of macros" $cell_area $flop_count $macro_area]
 puts [format "spine: %.3f x %.3f um, die %.3f x %.3f um" $spine_width $spine_height $die_width $die_height]
 
+# The core reaches to within a row of the die edge, so that the bands between the slices and the die edge
+# can hold the fabric ports' buffers.
+set core_margin 0.27
 initialize_floorplan -site [$site getName] \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $edge $edge [expr {$die_width - $edge}] [expr {$die_height - $edge}]]
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $kit_dir/openRoad/make_tracks.tcl
-
-# SPINE ROWS
-# Top cells belong in the spine, so the rows that initialize_floorplan laid across the channel are cut back
-# to it.
-set core_x0 [[$block getCoreArea] xMin]
-set first_site [expr {round(($spine_x0 - [microns $core_x0]) / $site_width)}]
-set site_count [expr {int(floor($spine_width / $site_width))}]
-foreach row [$block getRows] {
-    set name [$row getName]
-    set y [lindex [$row getOrigin] 1]
-    set orient [$row getOrient]
-    odb::dbRow_destroy $row
-    set x [expr {$core_x0 + $first_site * [$site getWidth]}]
-    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $site_count [$site getWidth]
-}
 
 # SLICES
 # The master's spine side is its east edge, so the east column is mirrored about the y axis and north stays
@@ -168,6 +156,71 @@ dict for {index inst} $macros {
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
+}
+
+# ROWS
+# Top cells belong in the spine, so the rows that initialize_floorplan laid across the core are cut back to it,
+# and the spine keeps the height for which its width was sized.
+# Beside the die edge, short rows over each slice's fabric pins take the buffers of the fabric ports, two rows
+# clear of the slice.
+set core_x0 [[$block getCoreArea] xMin]
+set core_x1 [[$block getCoreArea] xMax]
+set first_site [expr {round(($spine_x0 - [microns $core_x0]) / $site_width)}]
+set site_count [expr {int(floor($spine_width / $site_width))}]
+set spine_y0 [expr {round($edge * [$block getDbUnitsPerMicron])}]
+set spine_y1 [expr {round(($die_height - $edge) * [$block getDbUnitsPerMicron])}]
+set band_margin 6.0
+set band_gap [expr {2 * $row_height}]
+
+set bands {}
+dict for {index slice} $slices {
+    set south [expr {$index / 2}]
+    set port_side [expr {$south ? "fabric_s*" : "fabric_n*"}]
+    set pin_x0 1e12
+    set pin_x1 -1e12
+    foreach iterm [$slice getITerms] {
+        if {[string match $port_side [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            set pin_x0 [expr {min($pin_x0, [$box xMin])}]
+            set pin_x1 [expr {max($pin_x1, [$box xMax])}]
+        }
+    }
+    set band_x0 [expr {max($core_x0, $pin_x0 - round($band_margin * [$block getDbUnitsPerMicron]))}]
+    set band_x1 [expr {min($core_x1, $pin_x1 + round($band_margin * [$block getDbUnitsPerMicron]))}]
+    set band_x0 [expr {$core_x0 + (($band_x0 - $core_x0) / [$site getWidth]) * [$site getWidth]}]
+    set band_sites [expr {($band_x1 - $band_x0) / [$site getWidth]}]
+    set slice_box [$slice getBBox]
+    if {$south} {
+        set band_y0 [[$block getCoreArea] yMin]
+        set band_y1 [expr {[$slice_box yMin] - round($band_gap * [$block getDbUnitsPerMicron])}]
+    } else {
+        set band_y0 [expr {[$slice_box yMax] + round($band_gap * [$block getDbUnitsPerMicron])}]
+        set band_y1 [[$block getCoreArea] yMax]
+    }
+    lappend bands [list $index $band_x0 $band_sites $band_y0 $band_y1]
+}
+
+foreach row [$block getRows] {
+    set name [$row getName]
+    lassign [$row getOrigin] - y
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$y >= $spine_y0 && $y + [$site getHeight] <= $spine_y1} {
+        set x [expr {$core_x0 + $first_site * [$site getWidth]}]
+        odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $site_count [$site getWidth]
+    }
+    foreach band $bands {
+        lassign $band index band_x0 band_sites band_y0 band_y1
+        if {$y >= $band_y0 && $y + [$site getHeight] <= $band_y1} {
+            odb::dbRow_create $block fabric_band_${index}_$name $site $band_x0 $y $orient HORIZONTAL \
+                $band_sites [$site getWidth]
+        }
+    }
+}
+foreach band $bands {
+    lassign $band index band_x0 band_sites band_y0 band_y1
+    puts [format "fabric band of u_slice%d: x %.3f to %.3f um, y %.3f to %.3f um" $index [microns $band_x0] \
+        [microns [expr {$band_x0 + $band_sites * [$site getWidth]}]] [microns $band_y0] [microns $band_y1]]
 }
 
 # CLIENT PINS

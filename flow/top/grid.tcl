@@ -14,10 +14,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The rows mark the spine, where the top's own cells stand.
 set spine_x0 1e12
 set spine_x1 -1e12
+set spine_y0 1e12
+set spine_y1 -1e12
+set bands [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
+    if {[regexp {^fabric_band_(\d+)_} [$row getName] -> index]} {
+        dict lappend bands $index [$box xMin] [$box xMax]
+        continue
+    }
     set spine_x0 [expr {min($spine_x0, [$box xMin])}]
     set spine_x1 [expr {max($spine_x1, [$box xMax])}]
+    set spine_y0 [expr {min($spine_y0, [$box yMin])}]
+    set spine_y1 [expr {max($spine_y1, [$box yMax])}]
 }
 set core_x0 [[$block getCoreArea] xMin]
 set spine_offset [expr {($spine_x0 - $core_x0) / double($dbu)}]
@@ -32,7 +41,23 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
     -offset [expr {$spine_offset + 0.3}] -number_of_straps [expr {int(ceil($spine_width / $strap_pitch - 0.01))}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -extend_to_boundary
+# FABRIC BANDS
+# The rows over the fabric pins get a pair of M5 straps at each end, clear of the pins. The slices cut them
+# back to the bands.
+dict for {index edges} $bands {
+    set band_x0 [tcl::mathfunc::min {*}$edges]
+    set band_x1 [tcl::mathfunc::max {*}$edges]
+    foreach x [list [expr {$band_x0 + round(0.3 * $dbu)}] [expr {$band_x1 - round(0.612 * $dbu)}]] {
+        add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.0 -number_of_straps 1 \
+            -offset [expr {($x - $core_x0) / double($dbu)}]
+    }
+}
+
+# The M8 straps stay narrower than 640 nm, because the stacked vias from M5 take their height, and M6 and M7
+# may be no wider across their direction. Their pitch is that of the slices' outlines, and they lie clear of
+# the ends of the slices' straps and of those cut by the in-flight macros, so that every stacked via is whole.
+# A VDD and a VSS strap lie in each band beside the die edge.
+add_pdn_stripe -grid core -layer M8 -width 0.62 -spacing 1.54 -pitch 4.32 -offset 1.24 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -53,7 +78,18 @@ add_pdn_stripe -grid inflight -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -
 add_pdn_connect -grid inflight -layers {M4 M5}
 add_pdn_connect -grid inflight -layers {M5 M8} -cut_pitch 0.078
 
+# The spine's straps stop at the slices' edges, clear of the client pins on the south edge.
+set core [$block getCoreArea]
+set clearance [expr {round(0.2 * $dbu)}]
+set spine_ends [list \
+    [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+        $spine_x0 [$core yMin] $spine_x1 [expr {$spine_y0 - $clearance}]] \
+    [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+        $spine_x0 [expr {$spine_y1 + $clearance}] $spine_x1 [$core yMax]]]
 pdngen
+foreach obstruction $spine_ends {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # SCAN FLOPS
 scan_swap_flops scan_en
