@@ -24,10 +24,9 @@ $(SIM_CELLS)/cells.f: $(KIT_CELL_MODELS) tests/simulation.mk
 	grep -q 'buf #(0.01) (QN' $(SIM_CELLS)/asap7sc7p5t_SEQ_*_SL.v
 	ls $(SIM_CELLS)/*.v > $@
 
-# PLACED NETLISTS
-# The routed checkpoints take the place of these once they exist.
-SCAN_SLICE_DB ?= $(SLICE_DIR)/3_place.odb
-SCAN_TOP_DB ?= $(TOP_DIR)/3_2_detail_place.odb
+# ROUTED NETLISTS
+SCAN_SLICE_DB ?= $(SLICE_DIR)/6_final.odb
+SCAN_TOP_DB ?= $(TOP_DIR)/6_final.odb
 
 $(SCAN_SIM_DIR)/wqs_slice.v: $(SCAN_SLICE_DB) tests/scan/netlist.tcl
 	@mkdir -p $(SCAN_SIM_DIR)
@@ -78,7 +77,7 @@ scan-sim-top: $(SIM_CELLS)/cells.f $(SCAN_SIM_DIR)/wqs_slice.v $(SCAN_SIM_DIR)/w
 scan-sim: scan-sim-slice scan-sim-top
 
 # FOUR-STATE RESET
-# The RTL of the top and its slices, and the placed slice, must come out of reset with no control output
+# The RTL of the top and its slices, and the routed slice, must come out of reset with no control output
 # unknown and answer every request with known data. The RTL runs on the project's model of the clock gate. It
 # must fail on a copy of the RTL in which the configuration gates are not enabled in reset.
 FOUR_STATE_RTL = tests/models/ICGx1_ASAP7_75t_L.v $(SIM_MACROS) $(sort $(TOP_RTL) $(SLICE_RTL))

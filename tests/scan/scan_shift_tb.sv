@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Shift bench of the scan chains in a placed netlist of wqs_slice or wqs_top
+// Shift bench of the scan chains in a laid-out netlist of wqs_slice or wqs_top
 module scan_shift_tb;
 
 `ifdef SCAN_TOP
