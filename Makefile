@@ -261,6 +261,7 @@ ci: bench-top bench-slice ci-slice
 
 include flow/top.mk
 include tests/simulation.mk
+include tests/targets/targets.mk
 
 # MODEL
 model:
