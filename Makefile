@@ -260,6 +260,7 @@ bench-slice:
 ci: bench-top bench-slice ci-slice
 
 include flow/top.mk
+include flow/flat.mk
 include tests/simulation.mk
 include tests/targets/targets.mk
 
