@@ -46,14 +46,16 @@ set_output_delay {*}$outside -max $link_budget [get_ports {link_rsp_valid link_r
 set_output_delay {*}$outside -min 0 [get_ports {link_rsp_valid link_rsp_data* link_ready}]
 
 # Fabric feedthrough, north and south edges
-set fabric_budget [dict get {func 580 shift 1000 flow 580} $sdc_mode]
+set fabric_budget [dict get {func 620 shift 1000 flow 620} $sdc_mode]
 set_input_delay {*}$outside -max $fabric_budget [get_ports {fabric_n_data* fabric_n_valid fabric_s_credit}]
 set_input_delay {*}$outside -min 0 [get_ports {fabric_n_data* fabric_n_valid fabric_s_credit}]
 set_output_delay {*}$outside -max $fabric_budget [get_ports {fabric_s_data* fabric_s_valid fabric_n_credit}]
 set_output_delay {*}$outside -min 0 [get_ports {fabric_s_data* fabric_s_valid fabric_n_credit}]
 
 # Scan chains
-set scan_budget [dict get {func 500 shift 1000 flow 500} $sdc_mode]
+# The chains reach the top's scan pins, 500 ps outside the top, across the spine, so the functional budget
+# exceeds the top's own.
+set scan_budget [dict get {func 750 shift 1000 flow 750} $sdc_mode]
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]

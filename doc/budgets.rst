@@ -78,8 +78,8 @@ Every budget is the delay outside the slice, counted from the mean clock
 arrival at the slice's registers, at the period of 1,111 ps with 33 ps of
 setup uncertainty. What is left inside is 1,078 ps less the budget.
 
-Links, reset and scan
-~~~~~~~~~~~~~~~~~~~~~
+Links and reset
+~~~~~~~~~~~~~~~
 
 The link, reset and scan pins face the spine. The top drives each link input
 straight from its X2 register, which sits beside the slice's pins, and the
@@ -100,25 +100,40 @@ of ``fabric_n_*`` and ``O`` the output budget of ``fabric_s_*`` (the credit
 runs the other way with the same figures).
 
 - North slice, input. The net comes from the top's north pin, which has
-  555 ps outside the top, over at most a few um of the top's wire and a port
-  buffer, about 20 ps. So ``I`` must be at least 575 ps.
+  555 ps outside the top, through the port's buffer and a few um of the top's
+  wire, about 25 ps. The top's budget counts from the top's registers and the
+  slice's from its own, and the two trees may differ by up to 30 ps at the
+  port registers. So ``I`` must be at least 610 ps.
 - South slice, output. The net goes to the top's south pin with 555 ps
-  outside the top and the same short wire, so ``O`` must be at least 575 ps.
+  outside the top and the same buffer and wire, so ``O`` must be at least
+  610 ps.
 - Between the two slices. The north slice's register reaches its south pin
   within ``1078 - O``, the wire crosses a channel of at most 12 um, and the
   south slice's input reaches its register within ``1078 - I``. The hop closes
   when ``(1078 - O) + channel + (1078 - I) <= 1078``, that is when
   ``I + O >= 1078 + channel``.
 
-We take ``I = O = 580`` ps. That meets the first two rules with 5 ps to spare
-and leaves 82 ps for the channel, which covers its wire, a repeater and the
-clock offset between two slices. Inside, each slice has 498 ps from pin to
-register or register to pin, against about 42 um of wire in the corridor,
-since the registers sit at mid-height.
+We take ``I = O = 620`` ps. That meets the first two rules with 10 ps to
+spare and leaves 162 ps for the channel, which covers its wire, a repeater
+and the clock offset between two slices. Inside, each slice has 458 ps from
+pin to register or register to pin, against about 42 um of wire in the
+corridor, since the registers sit at mid-height. The first budget of 580 ps
+allowed 20 ps for the top's wire and no clock offset, and the placed
+contexts used up to 600.3 ps (run flat_timing_1).
 
 Hold needs no budget of its own. Every minimum delay is 0, so each slice
 holds its own side, and the clock-to-output of the launching register covers
 the channel.
+
+Scan in functional mode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan pins are timed in functional mode too, since the last flop of each
+chain also holds functional state. The chains reach the top's scan ports,
+which have 500 ps outside the top, through the top's buffers across the
+spine, and the placed contexts used up to 616.8 ps in and 673.1 ps out (run
+flat_timing_1). We give them 750 ps. Inside, the first and last flops of a
+chain stand next to the slice's pins.
 
 Shift mode
 ~~~~~~~~~~
@@ -141,10 +156,15 @@ Summary
      - Min (ps)
    * - ``fabric_*``
      - func
-     - 580
-     - 580
+     - 620
+     - 620
      - 0
-   * - ``link_*``, ``rst_n``, ``scan_*``
+   * - ``scan_*``
+     - func
+     - 750
+     - 750
+     - 0
+   * - ``link_*``, ``rst_n``
      - func
      - 500
      - 500
@@ -158,3 +178,84 @@ Summary
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
 10 fF. Derates are 5% early and late on cells and nets, and 10% on the
 macros, whose Liberty is a typical view only.
+
+Budgets in the placed contexts
+------------------------------
+
+We measure the budgets again in the four places that the top gives the
+slice, from the flat timing of the routed top with its four routed slices
+at SS. For each instance and port group we take the delay used outside the
+slice. It counts from the clock arrival at the instance's register nearest
+the mean, late for an input and early for an output, which is how the timer
+applies the slice's budgets. An input uses its latest arrival at the first
+cells inside the slice. An output uses the part of the period that its
+required time at the driver inside the slice leaves, less the 33 ps of
+setup uncertainty. The top's own ports keep their reference at the top's
+registers, as in the top's sign-off. A group is closed when the worst of the
+four instances uses no more than its budget. ``make flat-timing`` writes the
+worst figures to ``constraints/wqs_slice_budgets.csv``, the hand-off file of
+the slice's budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 21 10 11
+
+   * - Ports
+     - Direction
+     - Budget, func (ps)
+     - Used, func (ps)
+     - Budget, shift (ps)
+     - Used, shift (ps)
+   * - ``link_req_*``
+     - input
+     - 500
+     - 162.3 (``u_slice0``)
+     - 1,000
+     - 162.3
+   * - ``link_rsp_*``, ``link_ready``
+     - output
+     - 500
+     - 291.9 (``u_slice2``)
+     - 1,000
+     - 291.9
+   * - ``rst_n``
+     - input
+     - 500
+     - 102.3 (``u_slice3``)
+     - 1,000
+     - 102.3
+   * - ``fabric_n_*``, ``fabric_s_credit``
+     - input
+     - 620
+     - 593.8 (``u_slice0``)
+     - 1,000
+     - 538.8
+   * - ``fabric_s_*``, ``fabric_n_credit``
+     - output
+     - 620
+     - 588.8 (``u_slice3``)
+     - 1,000
+     - 533.8
+   * - ``scan_en``, ``scan_in*``
+     - input
+     - 750
+     - 636.2 (``u_slice0``)
+     - 1,000
+     - 636.2
+   * - ``scan_out*``
+     - output
+     - 750
+     - 666.8 (``u_slice1``)
+     - 1,000
+     - 666.8
+
+Every group closes in all four instances and in both modes (run
+flat_timing_2). The first flat run, with budgets of 580 ps on the fabric
+and 500 ps on the scan pins, left the fabric inputs at 600.3 ps and the scan
+pins at 616.8 ps in and 673.1 ps out, which set the budgets above. A later
+top used 514.4 ps of the reset budget, because each slice's reset came from
+the end of the top's reset tree. The top now drives each slice's ``rst_n``
+from a register of its own.
+
+Hold needs no budget in the placed contexts either. At FF the paths across
+the slices' edges meet hold by 22.4 ps at worst, at the link outputs.

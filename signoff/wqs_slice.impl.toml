@@ -7,10 +7,18 @@ name = "shift"
 sdc = ["constraints/wqs_slice.sdc"]
 
 [[timing.port]]
-name = "fabric_*"              # feedthrough: 555 ps outside the top, plus the top's short wire to the slice edge
+name = "fabric_*"              # feedthrough: 555 ps outside the top, its port buffer and the clock offset between levels
 modes = ["func"]
-input_ns = [0.0, 0.58]
-output_ns = [0.0, 0.58]
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_*"                # chains: the top's 500 ps and its wiring from the south pins across the spine
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
