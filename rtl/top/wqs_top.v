@@ -20,12 +20,15 @@ module wqs_top (
 );
 
     // RESET PIPELINE
-    reg reset_stage1_n;
-    reg reset_n;                   // also the slices' reset
+    // Each slice takes its reset from its own copy of the second stage, clear of the top's reset tree.
+    reg       reset_stage1_n;
+    reg       reset_n;
+    reg [3:0] slice_reset_n;
 
     always @(posedge clk) begin
         reset_stage1_n <= rst_n;
         reset_n <= reset_stage1_n;
+        slice_reset_n <= {4{reset_stage1_n}};
     end
 
     // SLICES READY
@@ -333,7 +336,7 @@ module wqs_top (
     // SLICES
     wqs_slice u_slice0 (
         .clk             (clk),
-        .rst_n           (reset_n),
+        .rst_n           (slice_reset_n[0]),
         .link_req_valid  (link_req_valid[0]),
         .link_req_data   (link_req_data[87:0]),
         .link_rsp_valid  (link_rsp_valid[0]),
@@ -352,7 +355,7 @@ module wqs_top (
 
     wqs_slice u_slice1 (
         .clk             (clk),
-        .rst_n           (reset_n),
+        .rst_n           (slice_reset_n[1]),
         .link_req_valid  (link_req_valid[1]),
         .link_req_data   (link_req_data[175:88]),
         .link_rsp_valid  (link_rsp_valid[1]),
@@ -371,7 +374,7 @@ module wqs_top (
 
     wqs_slice u_slice2 (
         .clk             (clk),
-        .rst_n           (reset_n),
+        .rst_n           (slice_reset_n[2]),
         .link_req_valid  (link_req_valid[2]),
         .link_req_data   (link_req_data[263:176]),
         .link_rsp_valid  (link_rsp_valid[2]),
@@ -390,7 +393,7 @@ module wqs_top (
 
     wqs_slice u_slice3 (
         .clk             (clk),
-        .rst_n           (reset_n),
+        .rst_n           (slice_reset_n[3]),
         .link_req_valid  (link_req_valid[3]),
         .link_req_data   (link_req_data[351:264]),
         .link_rsp_valid  (link_rsp_valid[3]),
