@@ -56,7 +56,13 @@ set_output_delay {*}$outside -min 0 [get_ports {fabric_s_data* fabric_s_valid fa
 # The chains reach the top's scan pins, 500 ps outside the top, across the spine, so the functional budget
 # exceeds the top's own.
 set scan_budget [dict get {func 750 shift 1000 flow 750} $sdc_mode]
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Scan enable
+# The layout flow times scan_en at the functional period. It keeps the links' budget, because at the chains'
+# budget its tree to every flop was built in SLVT (19.6% of the routed cells against 3.3%).
+set_input_delay {*}$outside -max $link_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -132,8 +132,13 @@ The scan pins are timed in functional mode too, since the last flop of each
 chain also holds functional state. The chains reach the top's scan ports,
 which have 500 ps outside the top, through the top's buffers across the
 spine, and the placed contexts used up to 616.8 ps in and 673.1 ps out (run
-flat_timing_1). We give them 750 ps. Inside, the first and last flops of a
-chain stand next to the slice's pins.
+flat_timing_1). We give ``scan_in*`` and ``scan_out*`` 750 ps. Inside, the
+first and last flops of a chain stand next to the slice's pins.
+
+``scan_en`` keeps the 500 ps of the links. It is held in both sign-off
+modes, but the layout flow times it at the functional period, and at 750 ps
+its tree to every flop was built in SLVT (19.6% of the routed cells, against
+3.3% at 500 ps).
 
 Shift mode
 ~~~~~~~~~~
@@ -159,12 +164,12 @@ Summary
      - 620
      - 620
      - 0
-   * - ``scan_*``
+   * - ``scan_in*``, ``scan_out*``
      - func
      - 750
      - 750
      - 0
-   * - ``link_*``, ``rst_n``
+   * - ``link_*``, ``rst_n``, ``scan_en``
      - func
      - 500
      - 500
@@ -209,45 +214,47 @@ the slice's budgets.
    * - ``link_req_*``
      - input
      - 500
-     - 162.3 (``u_slice0``)
+     - 194.1 (``u_slice2``)
      - 1,000
-     - 162.3
+     - 194.1
    * - ``link_rsp_*``, ``link_ready``
      - output
      - 500
-     - 291.9 (``u_slice2``)
+     - 280.8 (``u_slice3``)
      - 1,000
-     - 291.9
+     - 280.8
    * - ``rst_n``
      - input
      - 500
-     - 102.3 (``u_slice3``)
+     - 115.1 (``u_slice2``)
      - 1,000
-     - 102.3
+     - 115.1
    * - ``fabric_n_*``, ``fabric_s_credit``
      - input
      - 620
-     - 593.8 (``u_slice0``)
+     - 605.9 (``u_slice0``)
      - 1,000
-     - 538.8
+     - 550.9
    * - ``fabric_s_*``, ``fabric_n_credit``
      - output
      - 620
-     - 588.8 (``u_slice3``)
+     - 576.6 (``u_slice3``)
      - 1,000
-     - 533.8
-   * - ``scan_en``, ``scan_in*``
+     - 521.6
+   * - ``scan_in*``
      - input
      - 750
-     - 636.2 (``u_slice0``)
+     - 652.4 (``u_slice1``)
      - 1,000
-     - 636.2
+     - 652.4
    * - ``scan_out*``
      - output
      - 750
-     - 666.8 (``u_slice1``)
+     - 672.2 (``u_slice0``)
      - 1,000
-     - 666.8
+     - 672.2
+
+``scan_en`` is held in both sign-off modes, so it has no path to measure.
 
 Every group closes in all four instances and in both modes (run
 flat_timing_2). The first flat run, with budgets of 580 ps on the fabric
@@ -255,7 +262,9 @@ and 500 ps on the scan pins, left the fabric inputs at 600.3 ps and the scan
 pins at 616.8 ps in and 673.1 ps out, which set the budgets above. A later
 top used 514.4 ps of the reset budget, because each slice's reset came from
 the end of the top's reset tree. The top now drives each slice's ``rst_n``
-from a register of its own.
+from a register of its own. A hold repair at global route once put six
+buffers after a fabric output's port buffer and used 700.6 ps, so the top's
+flow now holds the fabric port nets out of repair.
 
 Hold needs no budget in the placed contexts either. At FF the paths across
-the slices' edges meet hold by 22.4 ps at worst, at the link outputs.
+the slices' edges meet hold by 24.3 ps at worst, at the link outputs.

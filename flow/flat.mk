@@ -80,7 +80,7 @@ $(FLAT_BUDGETS): $(FLAT_DIR)/sessions/flat_func_slow.tsv $(FLAT_DIR)/sessions/fl
 	  echo "group,ports,direction,func_budget_ps,shift_budget_ps,func_used_ps,func_instance,shift_used_ps,shift_instance"; \
 	  LC_ALL=C join -t, -o 1.2,1.3,1.4,1.5,1.6,1.7,1.8,2.7,2.8 $(FLAT_DIR)/handoff_func.csv $(FLAT_DIR)/handoff_shift.csv; \
 	} > $@.new
-	test $$(wc -l < $@.new) -eq 9
+	test $$(wc -l < $@.new) -eq 10
 	mv $@.new $@
 
 flat-timing: $(FLAT_DIR)/summary.txt $(FLAT_BUDGETS)

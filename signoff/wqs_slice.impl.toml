@@ -15,9 +15,15 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
-name = "scan_*"                # chains: the top's 500 ps and its wiring from the south pins across the spine
+name = "scan_in*"              # chains: the top's 500 ps and its wiring from the south pins across the spine
 modes = ["func"]
 input_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0

@@ -259,18 +259,19 @@ foreach side {max min} check {setup hold} {
 source flow/flat/skew.tcl
 
 # SLICE BOUNDARY
-# The groups follow the slice's constraints, where the reset shares the link budget. Every slice port but the
-# clock must fall into one group.
+# The groups follow the slice's constraints, where the reset and the scan enable share the link budget. Every
+# slice port but the clock must fall into one group.
 set groups {
     link input {link_req_valid link_req_data*}
     link output {link_rsp_valid link_rsp_data* link_ready}
     reset input {rst_n}
     fabric input {fabric_n_data* fabric_n_valid fabric_s_credit}
     fabric output {fabric_s_data* fabric_s_valid fabric_n_credit}
-    scan input {scan_en scan_in*}
+    scan input {scan_in*}
     scan output {scan_out*}
+    enable input {scan_en}
 }
-set budget_variables {link link reset link fabric fabric scan scan}
+set budget_variables {link link reset link fabric fabric scan scan enable link}
 set budgets {}
 set slice_text [join $slice_lines "\n"]
 foreach {group name} $budget_variables {
