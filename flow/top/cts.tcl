@@ -57,6 +57,30 @@ if {[llength $held_nets]} {
 }
 detailed_placement
 
+# FABRIC PORTS
+# The nets from the slices' fabric pins through the port buffers to the top's pins are held out of every later
+# repair, and the database keeps them so. Their hold is met by the slice's clock-to-output, and a chain of six
+# hold buffers that repair at global route put on fabric_s_data[58] took 150 ps of the slice's port budget.
+set fabric_nets {}
+foreach bterm [$block getBTerms] {
+    if {![string match fabric_* [$bterm getName]]} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL"} {
+                lappend fabric_nets [[$pin getNet] getName]
+            }
+        }
+    }
+}
+set fabric_nets [lsort -unique $fabric_nets]
+set_dont_touch [get_nets $fabric_nets]
+puts "cts: [llength $fabric_nets] fabric port nets held out of repair"
+
 # MEMORY CLOCK PINS
 # The slices stay on the clock net, and the tree balances them by the insertion delay of their views. The
 # in-flight memories would get a branch of their own, clocked well ahead of the registers, so their clock pins
