@@ -1,31 +1,45 @@
-Flat timing after the budget and reset changes
-==============================================
+Flat timing after the budget, reset and port changes
+====================================================
 
 The first flat run (``flat_timing_1.rst``) left three of the slice's port
 budgets open in functional mode: the fabric inputs (600.3 ps of 580) and the
 scan pins (616.8 ps in and 673.1 ps out, of 500). We raised the fabric
 budget to 620 ps and the functional scan budget to 750 ps, as
-``doc/budgets.rst`` derives, and routed and signed off the slice again
-(``slice_route_4``, ``slice_signoff_3``). The top routed on the new slice
-views (``top_route_6``) then used 514.4 ps of the 500 ps reset budget at
-``u_slice3``, because each slice's ``rst_n`` hung at the end of the top's
-reset tree, four buffers and an inverter behind the reset register::
+``doc/budgets.rst`` derives, and routed the slice and then the top again.
+Three more flat runs followed, each of which called for one change.
 
-   reset_n$_DFF_P_/QN      445.2
-   rebuffer29/Y            489.2
-   load_slew11531/Y        557.0
-   _15343_/Y               631.2
-   rebuffer1726/Y          704.7
-   rebuffer1728/Y          784.0   (26 loads)
-   rebuffer1729/Y          856.2   (27 loads)
-   u_slice3/rst_n          864.2
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
 
-The top's RTL now gives each slice a reset register of its own, a copy of
-the second stage of the reset pipeline, so the slices reset in the same
-cycle as before. This run is on that top (``top_route_7``). The inputs were
-these files (sha256, first 12 digits): the top's netlist ``2d5ff353b30b``
-and SPEF ``edbf207fa757``, the slice's netlist ``12700725fb3d`` and SPEF
-``41c9f8aa58fc``.
+   * - Layouts
+     - Finding
+     - Change
+   * - slice on the new budgets, top on its views
+     - ``func slow u_slice3 reset input +514.4 500 open``. Each slice's
+       ``rst_n`` hung at the end of the top's reset tree, four buffers and
+       an inverter behind the reset register (arrival 864.2 ps at SS).
+     - the top's RTL gives each slice a reset register of its own, a copy
+       of the second stage, so the slices leave reset in the same cycle
+   * - same slice, top with the reset registers
+     - every budget closed, flat setup +60.4 ps; but the slice's routed
+       cells were 19.6% SLVT (3.3% before), because ``scan_en`` had taken
+       the 750 ps of the chains and its tree to every flop was built in SLVT
+     - ``scan_en`` keeps the links' 500 ps, and the slice is routed again
+       (2.8% SLVT)
+   * - slice with that change, top on its views
+     - ``fabric-output ... 700.6 u_slice2``. Repair at global route put six
+       hold buffers after the port buffer of ``fabric_s_data[58]``, whose
+       hold at FF is +22 ps without them
+     - the top's flow holds the 1,040 nets from the slices' fabric pins
+       through the port buffers to the pins out of repair after the port
+       buffers are placed
+
+This record gives the last run, on the layouts that were signed off
+(``slice_signoff_4``, ``top_signoff_5``). The inputs were these files
+(sha256, first 12 digits): the top's netlist ``f35bdfef42b3`` and SPEF
+``2da8962766fd``, the slice's netlist ``d7cb8f302d42`` and SPEF
+``d2d07a2cb5fc``.
 
 Slack
 -----
@@ -39,37 +53,32 @@ Slack
      - Slice alone (ps)
      - Top alone (ps)
    * - func, SS
-     - +60.4, +23.2
-     - +60.4, +23.2
-     - +115.6, +23.2
+     - +29.4, +22.7
+     - +38.7, +22.7
+     - +29.4, +25.6
    * - func, FF
-     - +333.5, +8.5
-     - +162.9, +8.8
-     - +333.6, +8.5
+     - +323.2, +6.7
+     - +185.5, +6.7
+     - +331.1, +8.6
    * - shift, SS
-     - +8,949.4, +23.2
-     - +8,542.0, +23.2
-     - +9,004.6, +23.2
+     - +8,918.4, +22.7
+     - +8,551.1, +22.7
+     - +8,925.3, +25.6
    * - shift, FF
-     - +9,222.5, +8.5
-     - +8,727.9, +8.8
-     - +9,222.6, +8.5
-   * - sign-off (SS setup, FF hold)
-     - not run (the command times the top on the slice's views)
-     - +69.2, +8.9
-     - +133.0, +8.7
+     - +9,212.2, +6.7
+     - +8,759.1, +6.7
+     - +9,220.1, +8.6
 
-TNS is 0 and no endpoint fails in any session. Flat, the worst setup path
-is inside the slices and the worst hold path at FF is the top's own, so
-hold inside the slices (+8.8 ps alone) is no worse flat.
+TNS is 0 and no endpoint fails in any session. The worst flat setup path is
+the top's own, from ``spine[3].u_request_arbiter.x1_port[2]`` to
+``spine[0].u_request_arbiter.x1_answer``, with the slack of the top alone.
+The worst flat hold path at FF is inside the slices, with the slice's own
++6.7 ps, so hold inside a slice is no worse flat than alone. The sign-off
+command's figures, from its own extraction, are in the runs table.
 
-Paths across the slices' edges
-------------------------------
-
-The worst over the four instances in functional mode: setup at SS +158.7 ps
-(scan output of ``u_slice0``), hold at FF +22.4 ps (link output of
-``u_slice2``). The fabric inputs meet setup by 238.4 ps and the reset by
-806.3 ps.
+Across the slices' edges the worst setup slack at SS is +116.8 ps (scan
+output of ``u_slice0``) and the worst hold slack at FF +24.3 ps (link output
+of ``u_slice3``). The fabric inputs meet setup by 226.8 ps.
 
 Clock arrival at the port registers
 -----------------------------------
@@ -87,31 +96,31 @@ Clock arrival at the port registers
    * - slice alone
      - SS, FF
      - 331
-     - 212.9 to 234.0, 129.8 to 145.1
-     - 21.0, 15.3
-     - 12.5, 9.7
+     - 261.0 to 296.4, 163.5 to 178.9
+     - 35.4, 15.3
+     - 25.2, 10.5
    * - top alone
      - SS, FF
      - 3,676
-     - 315.6 to 329.2, 190.6 to 201.2
-     - 13.7, 10.6
-     - 8.1, 5.7
+     - 384.7 to 395.4, 240.6 to 248.6
+     - 10.7, 8.0
+     - 6.6, 5.2
    * - flat, top's ports
      - SS, FF
      - 4,228
-     - 299.4 to 329.2, 184.3 to 201.2
-     - 29.8, 16.9
-     - 21.7, 11.1
+     - 353.9 to 395.4, 222.2 to 248.6
+     - 41.5, 26.4
+     - 34.9, 21.2
    * - flat, each slice
      - SS, FF
      - 331
-     - 298.0 to 326.1, 180.6 to 198.3
-     - 21.0, 15.3
-     - 12.5, 9.7
+     - 353.7 to 395.1, 222.1 to 242.2
+     - 35.4, 15.3
+     - 25.2, 10.5
 
-Every scope is within the bar of 55.6 ps. The slices' registers are clocked
-7.5 to 14.6 ps before the top's mean at SS (306.5 to 313.6 against
-321.1 ps), down from about 19.5 ps in the first run.
+Every scope is within the bar of 55.6 ps (5% of the period). The slices'
+registers are clocked 18.9 to 25.0 ps before the top's mean at SS (363.8 to
+369.9 against 388.8 ps).
 
 Budgets
 -------
@@ -127,42 +136,47 @@ Budgets
      - Used, shift (ps)
    * - link, input
      - 500
-     - 162.3 (``u_slice0``)
+     - 194.1 (``u_slice2``)
      - 1,000
-     - 162.3
+     - 194.1
    * - link, output
      - 500
-     - 291.9 (``u_slice2``)
+     - 280.8 (``u_slice3``)
      - 1,000
-     - 291.9
+     - 280.8
    * - reset, input
      - 500
-     - 102.3 (``u_slice3``)
+     - 115.1 (``u_slice2``)
      - 1,000
-     - 102.3
+     - 115.1
    * - fabric, input
      - 620
-     - 593.8 (``u_slice0``)
+     - 605.9 (``u_slice0``)
      - 1,000
-     - 538.8
+     - 550.9
    * - fabric, output
      - 620
-     - 588.8 (``u_slice3``)
+     - 576.6 (``u_slice3``)
      - 1,000
-     - 533.8
+     - 521.6
    * - scan, input
      - 750
-     - 636.2 (``u_slice0``)
+     - 652.4 (``u_slice1``)
      - 1,000
-     - 636.2
+     - 652.4
    * - scan, output
      - 750
-     - 666.8 (``u_slice1``)
+     - 672.2 (``u_slice0``)
      - 1,000
-     - 666.8
+     - 672.2
+   * - scan enable, input
+     - 500
+     - no path (held in both modes)
+     - 1,000
+     - no path
 
 Every group closes in every instance in both modes. The tightest are the
-fabric inputs, with 26.2 ps to spare. The worst figures are in
+fabric inputs, with 14.1 ps to spare. The worst figures are in
 ``constraints/wqs_slice_budgets.csv``.
 
 Not run
@@ -170,4 +184,5 @@ Not run
 
 - The typical corner, and minimum delays outside the slices beyond the hold
   slack of the paths across their edges.
-- The intermediate top (``top_route_6``) was timed flat but not signed off.
+- The intermediate layouts of the table above were timed flat but not all
+  signed off.

@@ -28,3 +28,14 @@ top_route_3,wqs_top,sign-off slack and routing (ports to logic buffered),+91.6 (
 top_route_4,wqs_top,sign-off slack and routing (every port buffered),-10.4 (sign-off),-35.3,+9.6 (extraction),0 congested gcells,0 router,"40,956 cells, 6,552.9 um2",wqs_top_route_1.rst
 top_signoff_1,wqs_top,sign-off (FAIL: structure drc electrical record),+91.6,0,+7.7,0 congested gcells,"0 router, 886 deck","38,459 cells, 6,350.3 um2",wqs_top_route_1.rst
 top_signoff_2,wqs_top,sign-off (open: drc electrical),+91.6,0,+7.7,0 congested gcells,"0 router, deck open","38,459 cells, 6,350.3 um2",wqs_top_route_1.rst
+slice_signoff_2,wqs_slice,sign-off (PASS) of slice_route_3 on its GDS streamed again,+30.8,0,+7.2,0 congested gcells,0 router,"4,313 cells, 58.8%",wqs_slice_route_4.rst
+top_route_5,wqs_top,sign-off (bands and port buffers; new grid),+63.5,0,+8.1,0 congested gcells,0 router,"6,422.8 um2",wqs_top_route_2.rst
+top_signoff_3,wqs_top,sign-off (FAIL: stale pending rows only),+63.5,0,+8.1,0 congested gcells,"0 router, 0 deck","6,422.8 um2",wqs_top_route_2.rst
+flat_timing_1,flat,flat timing (fabric and scan budgets open),+20.3,0,+7.5,-,-,-,flat_timing_1.rst
+slice_route_4,wqs_slice,sign-off (PASS; budgets 620 and 750),+69.2,0,+8.9,0 congested gcells,0 router,"4,334.6 um2, 19.6% SLVT",wqs_slice_route_4.rst
+top_route_6,wqs_top,extraction on slice_route_4 (reset budget open),+74.8,0,+9.3,0 congested gcells,0 router,not read,wqs_top_route_2.rst
+top_route_7,wqs_top,sign-off (PASS; a reset register for each slice),+133.0,0,+8.7,0 congested gcells,"0 router, 0 deck","6,401.6 um2",wqs_top_route_2.rst
+slice_route_5,wqs_slice,sign-off (PASS; scan_en at the links' budget),+49.9,0,+6.2,0 congested gcells,0 router,"4,282.6 um2, 2.8% SLVT",wqs_slice_route_4.rst
+top_route_8,wqs_top,extraction on slice_route_5 (fabric output budget open),+36.3,0,+8.5,0 congested gcells,0 router,not read,wqs_top_route_2.rst
+top_route_9,wqs_top,sign-off (PASS; fabric port nets held out of repair),+41.5,0,+8.7,0 congested gcells,"0 router, 0 deck","6,338.5 um2",wqs_top_route_2.rst
+flat_timing_2,flat,flat timing on slice_route_5 and top_route_9 (every budget closed),+29.4,0,+6.7,-,-,-,flat_timing_2.rst

@@ -180,3 +180,37 @@ Open
 - The runs have no timing. Shift timing is left to the ``shift`` mode of
   the constraints.
 - Neither target is in ``make ci`` yet.
+
+Routed netlists
+---------------
+
+We ran both targets again on the routed databases, which are now their
+inputs (``6_final.odb`` of each level), with the clock trees, hold buffers
+and port buffers in place. The slice is the one routed with the functional
+fabric budget of 620 ps, and the top the one with a reset register of its
+own for each slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Figure
+     - Result
+   * - slice, 4 chains (1,238, 1,238, 1,238, 1,239 flops)
+     - 4,953 scan flops, 1,599 shift cycles
+     - pass, swapped flops caught
+   * - top, 20 chains (top 16 to 19: 2,286, 2,287, 2,287, 2,287 flops)
+     - 28,959 scan flops, 2,647 shift cycles
+     - pass, cut chain caught (chain 18, 183 bits wrong)
+   * - four-state, RTL of the top and its slices
+     - 32 control bits, 410 cycles, 12 requests
+     - pass, gates shut in reset caught
+   * - four-state, routed slice netlist
+     - 4 control bits, 410 cycles, 3 requests
+     - pass
+
+The top's four chains hold 9,147 flops, four more than before, which are
+the slices' reset registers. Every chain of the top run shifts with no
+wrong bit. The four-state run of the top's netlist was not made: it runs the
+RTL of the top and the netlist of the slice alone.
