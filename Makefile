@@ -264,6 +264,29 @@ include flow/flat.mk
 include tests/simulation.mk
 include tests/targets/targets.mk
 
+# SIGN-OFF
+# Every level is built from its RTL to GDS and judged by the sign-off command, one whole run at a time, and
+# then by the project's own checks. All of them run even after a failure, and the target fails at the end.
+SIGNOFF_RUN_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = scan-sim four-state flat-timing targets
+.PHONY: signoff signoff-slice signoff-top signoff-layouts
+
+signoff-layouts: gds-slice views-slice extract-slice gds-top extract-top
+
+signoff-slice: gds-slice extract-slice
+	signoff run $(SLICE_SIGNOFF) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top: gds-top extract-top
+	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
+
+signoff: signoff-layouts
+	status=0; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
 # MODEL
 model:
 	$(MAKE) -C model
