@@ -39,3 +39,4 @@ slice_route_5,wqs_slice,sign-off (PASS; scan_en at the links' budget),+49.9,0,+6
 top_route_8,wqs_top,extraction on slice_route_5 (fabric output budget open),+36.3,0,+8.5,0 congested gcells,0 router,not read,wqs_top_route_2.rst
 top_route_9,wqs_top,sign-off (PASS; fabric port nets held out of repair),+41.5,0,+8.7,0 congested gcells,"0 router, 0 deck","6,338.5 um2",wqs_top_route_2.rst
 flat_timing_2,flat,flat timing on slice_route_5 and top_route_9 (every budget closed),+29.4,0,+6.7,-,-,-,flat_timing_2.rst
+make_signoff_1,both,make signoff from a clean checkout (PASS at both levels; own checks pass),+49.2 (top),0,+8.6 (top),0 congested gcells,"0 router, 0 deck",-,make_signoff_1.rst
