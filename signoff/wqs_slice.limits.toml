@@ -24,3 +24,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.033]
+
+[[goal]]
+figure = "die_area_um2"        # the outline fixed at RTL freeze: 170.208 x 86.4 um, sized at 52% starting utilization
+max = 14710

@@ -59,3 +59,7 @@ min = 1.0
 [[goal]]
 figure = "bench_dequeue_latency_cycles"    # longest uncontended dequeue, request to response
 max = 10
+
+[[goal]]
+figure = "die_area_um2"        # the outline fixed at RTL freeze: 414.288 x 192.24 um, slices and spine at 52% starting utilization
+max = 79650
