@@ -6,8 +6,10 @@ slice-views: views-slice
 
 # TOP LAYOUT
 # Each stage reads the checkpoint of the one before and writes its own, as .odb and .def.
-TOP_SCRIPTS = flow/top/design.tcl flow/kit.tcl flow/scan.tcl tools/tools.mk
+# Every stage that sources design.tcl reads the slice's abstract and slow view, so both are hashed with the
+# scripts. Without them a timing-driven placement made on an older slice was kept after the slice was rebuilt.
 TOP_VIEWS = $(SLICE_VIEWS)/wqs_slice.lef $(SLICE_VIEWS)/wqs_slice_slow.lib
+TOP_SCRIPTS = flow/top/design.tcl flow/kit.tcl flow/scan.tcl tools/tools.mk $(TOP_VIEWS)
 
 define top_stage
 	@mkdir -p $(TOP_DIR)/logs
@@ -16,24 +18,24 @@ define top_stage
 endef
 
 $(TOP_DIR)/stamps/floorplan: $(TOP_NETLIST) $(TOP_VIEWS) FORCE
-	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS) flow/top/floorplan.tcl $(TOP_SCRIPTS))
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) flow/top/floorplan.tcl $(TOP_SCRIPTS))
 
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	$(call top_stage,floorplan,flow)
 
-$(TOP_DIR)/stamps/grid: $(TOP_DIR)/2_1_floorplan.odb FORCE
+$(TOP_DIR)/stamps/grid: $(TOP_DIR)/2_1_floorplan.odb $(TOP_VIEWS) FORCE
 	$(call stamp,$(TOP_DIR)/2_1_floorplan.odb flow/top/grid.tcl $(TOP_SCRIPTS))
 
 $(TOP_DIR)/2_2_grid.odb: $(TOP_DIR)/stamps/grid
 	$(call top_stage,grid,flow)
 
-$(TOP_DIR)/stamps/global_place: $(TOP_DIR)/2_2_grid.odb FORCE
+$(TOP_DIR)/stamps/global_place: $(TOP_DIR)/2_2_grid.odb $(TOP_VIEWS) FORCE
 	$(call stamp,$(TOP_DIR)/2_2_grid.odb $(TOP_SDC) flow/top/global_place.tcl $(TOP_SCRIPTS))
 
 $(TOP_DIR)/3_1_global_place.odb: $(TOP_DIR)/stamps/global_place
 	$(call top_stage,global_place,flow)
 
-$(TOP_DIR)/stamps/detail_place: $(TOP_DIR)/3_1_global_place.odb FORCE
+$(TOP_DIR)/stamps/detail_place: $(TOP_DIR)/3_1_global_place.odb $(TOP_VIEWS) FORCE
 	$(call stamp,$(TOP_DIR)/3_1_global_place.odb $(TOP_SDC) flow/top/detail_place.tcl $(TOP_SCRIPTS))
 
 $(TOP_DIR)/3_2_detail_place.odb: $(TOP_DIR)/stamps/detail_place
