@@ -63,6 +63,10 @@ for cell in merged.each_cell():
         print(f"merge_gds: {cell.name} is placed nowhere")
         errors += 1
 
-merged.write(settings["out"])
+# The GDS is written without the dates of its library and cells, so that a rebuild gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.set_format_from_filename(settings["out"])
+save_options.gds2_write_timestamps = False
+merged.write(settings["out"], save_options)
 print(f"merge_gds: wrote {settings['out']} with {merged.cells()} cells")
 sys.exit(1 if errors else 0)
