@@ -59,7 +59,7 @@ $(TOP_DIR)/stamps/route: $(TOP_DIR)/4_cts.odb FORCE
 	$(call stamp,$(TOP_DIR)/4_cts.odb $(TOP_SDC) $(TOP_CORNER_VIEWS) flow/top/route.tcl flow/kit.tcl tools/tools.mk)
 
 # Detailed routing of the top takes 8 threads. The override keeps them when THREADS is given on the command
-# line, which would otherwise route at that count and give another layout than a plain make.
+# line (make THREADS=4), so that every make routes at the same count.
 $(TOP_DIR)/5_route.odb: private override THREADS = 8
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
 	$(call top_stage,route,flow)
