@@ -38,8 +38,8 @@ source $kit_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M5 -clock M4-M5
 
 # MACROS
-# West to east: the fabric corridor, the descriptor banks along the north edge as two facing pairs, then the
-# register files as two facing pairs stacked two high, and the pipeline at the spine side. Macro pins are on
+# West to east: the fabric corridor, then the four descriptor banks and the four register files in one row
+# along the north edge, each kind as two facing pairs, and the pipeline at the spine side. Macro pins are on
 # the west edge (M4), so the west macro of each pair is mirrored (MY) to face its partner across the channel.
 # Each macro's lower edge sits on the 0.048 um M4 track grid, so its pins lie on tracks.
 set corridor_width 15.12
