@@ -628,20 +628,20 @@ and macros over the core. Macro areas come from the LEF sizes of the kit
      - 3,933 um2
      - 14,100 um2, about 168 x 84 um
    * - top
-     - 16,000, of which about 9,400 flops (mainly 3,072 in request FIFOs,
-       3,232 in response FIFOs and 1,024 in tag maps)
-     - 4,000 um2
-     - 937 um2
-     - 9,500 um2, a spine about 52 um wide over 180 um
+     - 26,300 at synthesis, of which 9,147 flops (see Top)
+     - 4,559 um2 before the scan swap
+     - 936 um2
+     - a spine 64.8 um wide over 183.6 um
    * - die
      -
      -
      -
-     - about 396 x 188 um
+     - about 414 x 192 um
 
-The die width is two slices and the spine (2 x 168 + 52 um) and its height
-two slices and a channel (2 x 84 + 12 um), each with 4 um to the die edge on
-both sides. ``WEIGHTED_QUEUES`` moves the slice size most. At 192, the top 64
+The die width is two slices and the spine and its height two slices and a
+channel, with a margin to the die edge on every side. The top's measured
+cell area sets the spine, as derived in Top floorplan, section "Outline".
+``WEIGHTED_QUEUES`` moves the slice size most. At 192, the top 64
 queues keep a fixed weight of 1 and a 1-bit credit, which saves about 450
 flops.
 
@@ -677,6 +677,49 @@ Slice
 
 Top
 ~~~
+
+The top has 26,300 cells at synthesis. Our first estimate of 16,000 was too
+low, and nothing was padded or cut to reach either figure. The request and
+response FIFOs, the tag tables and the answer buffers hold about 9,100 flops,
+and their muxes and resets make up most of the other cells. The synthesis
+count divides by unit as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 18 12 18
+
+   * - Unit
+     - Copies
+     - Cells each
+     - Flops each
+     - Cells in all
+   * - own level (logic between the units, reset registers)
+     - 1
+     - 5,311
+     - 7
+     - 5,311
+   * - client port (``client[0..7]``: request FIFO, answer buffer, response
+       arbiter)
+     - 8
+     - about 900
+     - 504
+     - 7,219
+   * - spine unit (``spine[0..3]``: request arbiter, tag table, link
+       register, response FIFO)
+     - 4
+     - about 3,360
+     - 1,277
+     - 13,482
+   * - in-flight wrapper (``u_inflight0..3``)
+     - 4
+     - 72
+     - 0
+     - 288
+   * - total
+     -
+     -
+     -
+     - 26,300
 
 - The client pins are on the south edge, centred on the spine. They take M5
   within the spine and M7 over about 140 um centred on it, and the top
