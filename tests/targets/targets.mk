@@ -29,7 +29,7 @@ targets:
 # Each run takes the real inputs with one of them spoiled and must fail with the message that names the
 # fault. A miss that is listed in the pending rows must print OPEN instead.
 TARGETS_BAD = $(TARGETS_DIR)/bad
-TARGETS_FIXTURES = tests/targets/bad
+TARGETS_FIXTURES = tests/cases/targets
 TARGETS_HIGH_DROP = --top-report $(TARGETS_FIXTURES)/wqs_top_report.json --slice-report $(TARGETS_FIXTURES)/wqs_slice_report.json
 
 # $(call targets_fails,CASE,OPTIONS,MESSAGE)
