@@ -1,4 +1,4 @@
-.PHONY: scan-sim scan-sim-slice scan-sim-top four-state
+.PHONY: scan-sim scan-sim-slice scan-sim-top four-state four-state-rtl four-state-slice four-state-top
 
 SCAN_SIM_DIR = $(BUILD)/scan_sim
 FOUR_STATE_DIR = $(BUILD)/four_state
@@ -77,27 +77,60 @@ scan-sim-top: $(SIM_CELLS)/cells.f $(SCAN_SIM_DIR)/wqs_slice.v $(SCAN_SIM_DIR)/w
 scan-sim: scan-sim-slice scan-sim-top
 
 # FOUR-STATE RESET
-# The RTL of the top and its slices, and the routed slice, must come out of reset with no control output
-# unknown and answer every request with known data. The RTL runs on the project's model of the clock gate. It
-# must fail on a copy of the RTL in which the configuration gates are not enabled in reset.
+# The RTL of the top and its slices, the routed slice and the routed top with that slice in all four places must
+# come out of reset with no control output unknown and answer every request with known data. The RTL runs on
+# the project's model of the clock gate. A bad copy counts as caught only when the bench ends with exit 1 and
+# names the fault, so that a crash or a time-out of the simulator is never taken for a catch.
 FOUR_STATE_RTL = tests/models/ICGx1_ASAP7_75t_L.v $(SIM_MACROS) $(sort $(TOP_RTL) $(SLICE_RTL))
-FOUR_STATE_BAD = $(FOUR_STATE_DIR)/bad/slice_sched.v
+FOUR_STATE_TIMEOUT = 600
+four_state_summary = grep -E 'control bits|requests|unknown|FOUR STATE' $(1) && grep -q 'FOUR STATE PASS' $(1)
 
-four-state: $(SIM_CELLS)/cells.f $(SCAN_SIM_DIR)/wqs_slice.v
+# $(call four_state_caught,LOG,MESSAGE)
+four_state_caught = grep -E 'unknown|FOUR STATE' $(1); grep -q 'FOUR STATE FAIL' $(1) && grep -q '$(2)' $(1)
+
+# The bad RTL has the configuration gates of the scheduler shut in reset.
+four-state-rtl:
 	@mkdir -p $(FOUR_STATE_DIR)/bad
 	ls $(FOUR_STATE_RTL) tests/four_state/four_state_tb.sv > $(FOUR_STATE_DIR)/rtl.f
-	$(call simulate,four_state_tb,$(FOUR_STATE_DIR)/rtl.f) > $(FOUR_STATE_DIR)/rtl.log 2>&1 \
+	timeout $(FOUR_STATE_TIMEOUT) $(call simulate,four_state_tb,$(FOUR_STATE_DIR)/rtl.f) > $(FOUR_STATE_DIR)/rtl.log 2>&1 \
 	  || { grep -v warning $(FOUR_STATE_DIR)/rtl.log; exit 1; }
-	grep -E 'control bits|requests|FOUR STATE' $(FOUR_STATE_DIR)/rtl.log
-	{ cat $(SIM_CELLS)/cells.f; ls $(scan_sim_netlist) tests/four_state/four_state_tb.sv; } > $(FOUR_STATE_DIR)/netlist.f
-	$(call simulate_netlist,four_state_tb,$(FOUR_STATE_DIR)/netlist.f,FOUR_STATE_SLICE) \
-	  > $(FOUR_STATE_DIR)/netlist.log 2>&1 \
-	  || { grep -v warning $(FOUR_STATE_DIR)/netlist.log; exit 1; }
-	grep -E 'control bits|requests|FOUR STATE' $(FOUR_STATE_DIR)/netlist.log
-	sed '/config_gate/,/endgenerate/s/~rst_n | //' rtl/slice/slice_sched.v > $(FOUR_STATE_BAD)
-	! cmp -s rtl/slice/slice_sched.v $(FOUR_STATE_BAD)
-	sed 's|^rtl/slice/slice_sched.v$$|$(FOUR_STATE_BAD)|' $(FOUR_STATE_DIR)/rtl.f > $(FOUR_STATE_DIR)/bad.f
-	! $(call simulate,four_state_tb,$(FOUR_STATE_DIR)/bad.f) > $(FOUR_STATE_DIR)/bad.log 2>&1
-	grep -E 'unknown|FOUR STATE' $(FOUR_STATE_DIR)/bad.log
-	grep -q 'FOUR STATE FAIL' $(FOUR_STATE_DIR)/bad.log
+	$(call four_state_summary,$(FOUR_STATE_DIR)/rtl.log)
+
+	sed '/config_gate/,/endgenerate/s/~rst_n | //' rtl/slice/slice_sched.v > $(FOUR_STATE_DIR)/bad/slice_sched.v
+	! cmp -s rtl/slice/slice_sched.v $(FOUR_STATE_DIR)/bad/slice_sched.v
+	sed 's|^rtl/slice/slice_sched.v$$|$(FOUR_STATE_DIR)/bad/slice_sched.v|' $(FOUR_STATE_DIR)/rtl.f > $(FOUR_STATE_DIR)/rtl_bad.f
+	timeout $(FOUR_STATE_TIMEOUT) $(call simulate,four_state_tb,$(FOUR_STATE_DIR)/rtl_bad.f) \
+	  > $(FOUR_STATE_DIR)/rtl_bad.log 2>&1; test $$? -eq 1
+	$(call four_state_caught,$(FOUR_STATE_DIR)/rtl_bad.log,response .* has unknown bits)
 	@echo "four-state: the configuration gates shut in reset were caught"
+
+four-state-slice: $(SIM_CELLS)/cells.f $(SCAN_SIM_DIR)/wqs_slice.v
+	@mkdir -p $(FOUR_STATE_DIR)
+	{ cat $(SIM_CELLS)/cells.f; ls $(scan_sim_netlist) tests/four_state/four_state_tb.sv; } > $(FOUR_STATE_DIR)/slice.f
+	timeout $(FOUR_STATE_TIMEOUT) $(call simulate_netlist,four_state_tb,$(FOUR_STATE_DIR)/slice.f,FOUR_STATE_SLICE) \
+	  > $(FOUR_STATE_DIR)/slice.log 2>&1 || { grep -v warning $(FOUR_STATE_DIR)/slice.log; exit 1; }
+	$(call four_state_summary,$(FOUR_STATE_DIR)/slice.log)
+
+# The top's netlist takes the slice's netlist for all four slices. The bad copy feeds X into the reset register
+# of slice 3 alone, which must show up as that slice's link_ready. It must differ from the netlist in exactly
+# one line, because a renamed register would otherwise leave the copy unchanged and the run would pass.
+FOUR_STATE_TOP_FAULT = / \\slice_reset_n\[3\]\$$_/,/;$$/s/\.D([^)]*)/.D(1\x27bx)/
+
+four-state-top: $(SIM_CELLS)/cells.f $(SCAN_SIM_DIR)/wqs_slice.v $(SCAN_SIM_DIR)/wqs_top.v
+	@mkdir -p $(FOUR_STATE_DIR)/bad
+	{ cat $(SIM_CELLS)/cells.f; ls $(scan_sim_netlist) $(SCAN_SIM_DIR)/wqs_top.v tests/four_state/four_state_tb.sv; } \
+	  > $(FOUR_STATE_DIR)/top.f
+	timeout $(FOUR_STATE_TIMEOUT) $(call simulate_netlist,four_state_tb,$(FOUR_STATE_DIR)/top.f) \
+	  > $(FOUR_STATE_DIR)/top.log 2>&1 || { grep -v warning $(FOUR_STATE_DIR)/top.log; exit 1; }
+	$(call four_state_summary,$(FOUR_STATE_DIR)/top.log)
+
+	sed '$(FOUR_STATE_TOP_FAULT)' $(SCAN_SIM_DIR)/wqs_top.v > $(FOUR_STATE_DIR)/bad/wqs_top.v
+	test $$(diff $(SCAN_SIM_DIR)/wqs_top.v $(FOUR_STATE_DIR)/bad/wqs_top.v | grep -c '^>') -eq 1
+	sed 's|^$(SCAN_SIM_DIR)/wqs_top.v$$|$(FOUR_STATE_DIR)/bad/wqs_top.v|' $(FOUR_STATE_DIR)/top.f > $(FOUR_STATE_DIR)/top_bad.f
+	! cmp -s $(FOUR_STATE_DIR)/top.f $(FOUR_STATE_DIR)/top_bad.f
+	timeout $(FOUR_STATE_TIMEOUT) $(call simulate_netlist,four_state_tb,$(FOUR_STATE_DIR)/top_bad.f) \
+	  > $(FOUR_STATE_DIR)/top_bad.log 2>&1; test $$? -eq 1
+	$(call four_state_caught,$(FOUR_STATE_DIR)/top_bad.log,^link_ready\[3\] unknown)
+	@echo "four-state: the unknown reset of slice 3 was caught"
+
+four-state: four-state-rtl four-state-slice four-state-top

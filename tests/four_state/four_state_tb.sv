@@ -116,12 +116,16 @@ module four_state_tb;
     .scan_out          ()
   );
 
-  // The slices' own control outputs are read inside the top, with the fabric nets from the north slices to
-  // the south ones.
+  // The slices' own control outputs are read at the slices' ports, whose names the routed netlist keeps,
+  // with the fabric nets from the north slices to the south ones.
+  wire [3:0]        link_rsp_valid = {dut.u_slice3.link_rsp_valid, dut.u_slice2.link_rsp_valid,
+                                      dut.u_slice1.link_rsp_valid, dut.u_slice0.link_rsp_valid};
+  wire [3:0]        link_ready = {dut.u_slice3.link_ready, dut.u_slice2.link_ready, dut.u_slice1.link_ready,
+                                  dut.u_slice0.link_ready};
   wire [31:0]       control = {client_req_credit, client_rsp_valid, fabric_n_credit, fabric_s_valid,
-                               dut.link_rsp_valid, dut.link_ready, dut.fabric_west_valid, dut.fabric_west_credit,
-                               dut.fabric_east_valid, dut.fabric_east_credit};
-  wire [SLICES-1:0] ready = dut.link_ready;
+                               link_rsp_valid, link_ready, dut.u_slice0.fabric_s_valid, dut.u_slice2.fabric_n_credit,
+                               dut.u_slice1.fabric_s_valid, dut.u_slice3.fabric_n_credit};
+  wire [SLICES-1:0] ready = link_ready;
   string            names [] = '{"client_req_credit", "client_rsp_valid", "fabric_n_credit", "fabric_s_valid",
                                  "link_rsp_valid", "link_ready", "fabric_west_valid", "fabric_west_credit",
                                  "fabric_east_valid", "fabric_east_credit"};
