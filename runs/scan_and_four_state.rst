@@ -214,3 +214,95 @@ The top's four chains hold 9,147 flops, four more than before, which are
 the slices' reset registers. Every chain of the top run shifts with no
 wrong bit. The four-state run of the top's netlist was not made: it runs the
 RTL of the top and the netlist of the slice alone.
+
+Routed top
+----------
+
+We ran the four-state bench on the routed netlist of the top, with the
+routed slice's netlist standing for all four slices and the memories on
+their models, as the scan run of the top does. The netlists were written
+from ``6_final.odb`` of each level in the current build (slice of 11:51,
+top of 12:34). The run is now its own target, ``make four-state-top``, and
+``make four-state`` runs it after the RTL and the routed slice.
+
+The bench read the slices' link and fabric controls at nets inside the
+top, whose names the routed netlist does not keep. It now reads them at
+the ports of ``u_slice0`` to ``u_slice3``, which both the RTL and the
+netlist have, so one bench serves every run and the 32 control bits are
+the same as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Run
+     - Unknown control bits after reset
+     - Responses, unknown
+     - Result
+   * - RTL, top with four slices
+     - 0 of 32 (all 32 unknown at start)
+     - 12, 0
+     - pass
+   * - routed slice
+     - 0 of 4 (all 4 unknown at start)
+     - 3, 0
+     - pass
+   * - routed top with four routed slices
+     - 0 of 32 (all 32 unknown at start)
+     - 12, 0
+     - pass
+
+The bad copy of the top's netlist ties the D pin of
+``slice_reset_n[3]``, the reset register that feeds slice 3, to X. The
+target fails unless the copy differs from the netlist in exactly one line
+and the bench ends with exit 1 and reports slice 3. It reported this:
+
+.. code-block:: text
+
+   32 control bits, 32 unknown before the first edge, 410 cycles checked, 410 with an unknown bit
+   0 requests sent, 0 responses, 0 with an unknown bit
+   client_req_credit[7] unknown from cycle 149 (reset released at cycle 16)
+   link_ready[3] unknown from cycle 6 (reset released at cycle 16)
+   link_ready is x111 at the end, so initialization did not finish
+   FOUR STATE FAIL
+
+The other seven ``client_req_credit`` bits were unknown from cycle 149 as
+well. We also made sure that the target itself fails when the check does
+not do its work:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Target
+   * - bad copy with ``slice_reset_n[3]`` fed from ``net98``, a buffered
+       copy of its own input, so the copy passes
+     - fails (the bad run ended with exit 0)
+   * - bad copy with a syntax error
+     - fails (the simulator stopped on the error, and the log has no
+       ``FOUR STATE FAIL``)
+   * - the top's run limited to 1 s (``FOUR_STATE_TIMEOUT=1``)
+     - fails (the run was stopped before its end)
+   * - top database missing
+     - fails (no rule for the netlist)
+
+Run times on 2 threads, each including the build of the simulation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Run
+     - Time
+   * - four-state RTL, and its bad copy
+     - 1.1 s and 1.0 s
+   * - four-state routed slice
+     - 0.5 s
+   * - four-state routed top, and its bad copy
+     - 1.7 s and 3.9 s
+   * - ``make four-state``, with the netlists already written
+     - 10.3 s
+
+Writing the two netlists from the databases was not timed. The runs still have no timing, and none of the
+four-state targets is in ``make ci``.
