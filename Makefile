@@ -74,7 +74,7 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/stamps/place
 	$(LAYOUT) flow/slice/place.tcl > $(SLICE_DIR)/logs/3_place.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/3_place.log; exit 1; }
 
 $(SLICE_DIR)/stamps/cts: $(SLICE_DIR)/3_place.odb FORCE
-	$(call stamp,$(SLICE_DIR)/3_place.odb $(SLICE_SDC) flow/slice/cts.tcl flow/kit.tcl tools/tools.mk,$(CTS_ARGS))
+	$(call stamp,$(SLICE_DIR)/3_place.odb $(SLICE_SDC) flow/slice/cts.tcl flow/kit.tcl flow/scan.tcl tools/tools.mk,$(CTS_ARGS))
 
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/stamps/cts
 	BUILD_DIR=$(SLICE_DIR) SIGNOFF_MODE=flow CTS_ARGS="$(CTS_ARGS)" \

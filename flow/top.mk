@@ -47,7 +47,7 @@ $(TOP_DIR)/reports/place_setup.rpt: $(TOP_DIR)/3_2_detail_place.odb flow/top/rep
 TOP_CORNER_VIEWS = $(TOP_VIEWS) $(SLICE_VIEWS)/wqs_slice_fast.lib
 
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/3_2_detail_place.odb $(TOP_CORNER_VIEWS) FORCE
-	$(call stamp,$(TOP_DIR)/3_2_detail_place.odb $(TOP_SDC) $(TOP_CORNER_VIEWS) flow/top/cts.tcl flow/kit.tcl tools/tools.mk,$(CTS_ARGS))
+	$(call stamp,$(TOP_DIR)/3_2_detail_place.odb $(TOP_SDC) $(TOP_CORNER_VIEWS) flow/top/cts.tcl flow/kit.tcl flow/scan.tcl tools/tools.mk,$(CTS_ARGS))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts
 	$(call top_stage,cts,flow)

@@ -1,4 +1,5 @@
 source flow/kit.tcl
+source flow/scan.tcl
 set build $::env(BUILD_DIR)
 set sdc constraints/wqs_slice.sdc
 
@@ -129,6 +130,13 @@ foreach corner {slow fast} {
         report_arrival -scene $corner -digits 1 [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
 }
+
+# SCAN CHAINS BY CLOCK LEAF
+# The chains were stitched by place before there was a tree. Hops between leaves then met hold mostly by luck of
+# the arrivals, and the margin that repair keeps turned about a fifth of them into hold buffers. They are
+# stitched again here, a leaf at a time, towards leaves clocked no later.
+scan_restitch scan_in scan_out 4 20
+estimate_parasitics -placement
 
 # REPAIR
 # Setup at the slow corner and hold at the fast one, with 10 ps of hold kept in hand for the routes to come.

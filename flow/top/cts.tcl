@@ -1,4 +1,5 @@
 source flow/kit.tcl
+source flow/scan.tcl
 set build $::env(BUILD_DIR)
 set slice_views $::env(SLICE_VIEWS)
 set sdc constraints/wqs_top.sdc
@@ -192,6 +193,13 @@ foreach corner {slow fast} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# SCAN CHAINS BY CLOCK LEAF
+# The chains were stitched by place before there was a tree. Hops between leaves then met hold mostly by luck of
+# the arrivals, and the margin that repair keeps turned about a fifth of them into hold buffers. They are
+# stitched again here, a leaf at a time, towards leaves clocked no later.
+scan_restitch scan_in scan_out 4 20 16
+estimate_parasitics -placement
 
 # REPAIR
 # Setup at the slow corner and hold at the fast one, with 10 ps of hold kept in hand for the routes to come.
