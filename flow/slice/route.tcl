@@ -44,6 +44,10 @@ puts "route: [report_entries $build/reports/congestion.rpt] congested gcells aft
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup_margin 0 -hold_margin 10
+
+# Hold repair can put one buffer where a wide net splits, such as the register file's write mask, and leave it
+# to drive every pin (hold7999 drove sixteen at 0.49 ns of slew). Design repair runs again to size it up.
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
