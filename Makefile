@@ -264,6 +264,16 @@ include flow/flat.mk
 include tests/simulation.mk
 include tests/targets/targets.mk
 
+# HOLD BUFFERS
+# The hold buffers of each level's final layout, by what they drive and by what their strings end on.
+.PHONY: hold-buffers
+hold-buffers: $(SLICE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	for level in $(SLICE_DIR) $(TOP_DIR); do \
+	  HOLD_DB=$$level/6_final.odb $(LAYOUT) flow/hold_buffers.tcl > $$level/logs/hold_buffers.log 2>&1 \
+	    || { tail -5 $$level/logs/hold_buffers.log; exit 1; }; \
+	  grep '^hold_buffers: ' $$level/logs/hold_buffers.log; \
+	done
+
 # SIGN-OFF
 # Every level is built from its RTL to GDS and judged by the sign-off command, one whole run at a time, and
 # then by the project's own checks. All of them run even after a failure, and the target fails at the end.
