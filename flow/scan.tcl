@@ -179,7 +179,7 @@ proc scan_reach {net} {
     return $found
 }
 
-# The flops of one chain in order, the net at the first scan input, and the term that feeds the output port.
+# The flops of one chain in order, and the net at the first scan input.
 proc scan_chain {in_port out_port bit} {
     set block [ord::get_db_block]
     set out_name "$out_port\[$bit\]"
@@ -213,29 +213,15 @@ proc scan_chain {in_port out_port bit} {
         set net [[$inst findITerm QN] getNet]
     }
 
-    # Back from the port through buffers to the term on the last flop's QN net.
-    set tail [$block findBTerm $out_name]
-    set qn_net [[[lindex $flops end] findITerm QN] getNet]
-    while {[$tail getNet] ne $qn_net} {
-        set driver ""
-        foreach iterm [[$tail getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-            error "scan_chain: no buffer path from the last flop of chain $bit to $out_name"
-        }
-        set tail [$driver findITerm A]
-    }
-    return [list $flops $head $tail]
+    return [list $flops $head]
 }
 
 # CHAIN ORDER BY CLOCK LEAF
 # After the tree is built, every chain is stitched again through the flops of one leaf buffer at a time. The
 # next leaf is the nearest one whose registers are clocked no later than those of the current leaf. A hop to a
-# later leaf is charged penalty_um of wire, because its hold then needs buffers. The chains keep their ports
-# and lengths.
+# later leaf is charged penalty_um of wire, because its hold then needs buffers. The chains keep their ports,
+# lengths and last flops. The path from a last flop to its scan_out port may share buffers with functional
+# loads, so it is never moved.
 proc scan_restitch {in_port out_port chains penalty_um {first_chain 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -247,7 +233,7 @@ proc scan_restitch {in_port out_port chains penalty_um {first_chain 0}} {
     set count 0
     set old_length 0
     for {set chain 0} {$chain < $chains} {incr chain} {
-        lassign [scan_chain $in_port $out_port [expr {$first_chain + $chain}]] flops head tail
+        lassign [scan_chain $in_port $out_port [expr {$first_chain + $chain}]] flops head
         set previous ""
         foreach inst $flops {
             lassign [$inst getLocation] x y
@@ -258,14 +244,14 @@ proc scan_restitch {in_port out_port chains penalty_um {first_chain 0}} {
         }
         lappend lengths [llength $flops]
         lappend heads $head
-        lappend tails $tail
+        lappend tails [lindex $flops end]
         incr count [llength $flops]
     }
 
     # Leaves with their registers, mean place and mean clock arrival
     set leaves [dict create]
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
+        if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $tails} {
             continue
         }
         set clock_net [[$inst findITerm CLK] getNet]
@@ -274,7 +260,7 @@ proc scan_restitch {in_port out_port chains penalty_um {first_chain 0}} {
         set arrival [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
         dict lappend leaves $leaf [list $inst $x $y $arrival]
     }
-    if {[dict size $leaves] == 0 || $count != [llength [concat {*}[dict values $leaves]]]} {
+    if {[dict size $leaves] == 0 || $count != [llength [concat {*}[dict values $leaves]]] + $chains} {
         error "scan_restitch: the chains hold $count flops, not every scan flop"
     }
     set centers [dict create]
@@ -356,7 +342,7 @@ proc scan_restitch {in_port out_port chains penalty_um {first_chain 0}} {
 
     # Old scan nets, then every scan input taken off
     set old_nets {}
-    foreach inst $flops {
+    foreach inst [concat $flops $tails] {
         set scan_in [$inst findITerm SI]
         set net [$scan_in getNet]
         if {$net ne "NULL"} {
@@ -372,7 +358,12 @@ proc scan_restitch {in_port out_port chains penalty_um {first_chain 0}} {
         set source_net [lindex $heads $chain]
         set chain_length [lindex $lengths $chain]
         for {set step 0} {$step < $chain_length} {incr step} {
-            set inst [lindex $flops $index]
+            if {$step == $chain_length - 1} {
+                set inst [lindex $tails $chain]
+            } else {
+                set inst [lindex $flops $index]
+                incr index
+            }
             [$inst findITerm SI] connect $source_net
             if {$step > 0} {
                 lassign [$inst getLocation] x y
@@ -384,13 +375,7 @@ proc scan_restitch {in_port out_port chains penalty_um {first_chain 0}} {
                 set source_net [odb::dbNet_create $block "[$inst getName]_scan_q"]
                 [$inst findITerm QN] connect $source_net
             }
-            incr index
         }
-        set tail [lindex $tails $chain]
-        set old_tail [$tail getNet]
-        $tail disconnect
-        $tail connect $source_net
-        lappend old_nets $old_tail
     }
 
     # Buffers that fed only scan inputs go
