@@ -40,3 +40,6 @@ top_route_8,wqs_top,extraction on slice_route_5 (fabric output budget open),+36.
 top_route_9,wqs_top,sign-off (PASS; fabric port nets held out of repair),+41.5,0,+8.7,0 congested gcells,"0 router, 0 deck","6,338.5 um2",wqs_top_route_2.rst
 flat_timing_2,flat,flat timing on slice_route_5 and top_route_9 (every budget closed),+29.4,0,+6.7,-,-,-,flat_timing_2.rst
 make_signoff_1,both,make signoff from a clean checkout (PASS at both levels; own checks pass),+49.2 (top),0,+8.6 (top),0 congested gcells,"0 router, 0 deck",-,make_signoff_1.rst
+scan_hold_slice,wqs_slice,timing sign-off (PASS; chains restitched by clock leaf; power PASS),+84.5,0,+8.7,0 congested gcells,0 router,"4,169.8 um2, 1,085 hold buffers",scan_hold.rst
+scan_hold_top,wqs_top,timing sign-off on scan_hold_slice (chains restitched by clock leaf),+63.8,0,+10.2,0 congested gcells,0 router,"6,115.7 um2, 3,852 hold buffers",scan_hold.rst
+scan_hold_flat,flat,flat timing on scan_hold_slice and scan_hold_top,+51.9,0,+9.9,-,-,-,scan_hold.rst
