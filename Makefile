@@ -74,7 +74,7 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/stamps/place
 	$(LAYOUT) flow/slice/place.tcl > $(SLICE_DIR)/logs/3_place.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/3_place.log; exit 1; }
 
 $(SLICE_DIR)/stamps/cts: $(SLICE_DIR)/3_place.odb FORCE
-	$(call stamp,$(SLICE_DIR)/3_place.odb $(SLICE_SDC) flow/slice/cts.tcl flow/kit.tcl tools/tools.mk,$(CTS_ARGS))
+	$(call stamp,$(SLICE_DIR)/3_place.odb $(SLICE_SDC) flow/slice/cts.tcl flow/kit.tcl flow/scan.tcl tools/tools.mk,$(CTS_ARGS))
 
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/stamps/cts
 	BUILD_DIR=$(SLICE_DIR) SIGNOFF_MODE=flow CTS_ARGS="$(CTS_ARGS)" \
@@ -263,6 +263,16 @@ include flow/top.mk
 include flow/flat.mk
 include tests/simulation.mk
 include tests/targets/targets.mk
+
+# HOLD BUFFERS
+# The hold buffers of each level's final layout, by what they drive and by what their strings end on.
+.PHONY: hold-buffers
+hold-buffers: $(SLICE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	for level in $(SLICE_DIR) $(TOP_DIR); do \
+	  HOLD_DB=$$level/6_final.odb $(LAYOUT) flow/hold_buffers.tcl > $$level/logs/hold_buffers.log 2>&1 \
+	    || { tail -5 $$level/logs/hold_buffers.log; exit 1; }; \
+	  grep '^hold_buffers: ' $$level/logs/hold_buffers.log; \
+	done
 
 # SIGN-OFF
 # Every level is built from its RTL to GDS and judged by the sign-off command, one whole run at a time, and
