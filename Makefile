@@ -261,6 +261,7 @@ ci: bench-top bench-slice ci-slice
 
 include flow/top.mk
 include flow/flat.mk
+include flow/handoff.mk
 include tests/simulation.mk
 include tests/targets/targets.mk
 
