@@ -40,3 +40,4 @@ top_route_8,wqs_top,extraction on slice_route_5 (fabric output budget open),+36.
 top_route_9,wqs_top,sign-off (PASS; fabric port nets held out of repair),+41.5,0,+8.7,0 congested gcells,"0 router, 0 deck","6,338.5 um2",wqs_top_route_2.rst
 flat_timing_2,flat,flat timing on slice_route_5 and top_route_9 (every budget closed),+29.4,0,+6.7,-,-,-,flat_timing_2.rst
 make_signoff_1,both,make signoff from a clean checkout (PASS at both levels; own checks pass),+49.2 (top),0,+8.6 (top),0 congested gcells,"0 router, 0 deck",-,make_signoff_1.rst
+handoff_1,both,hand-off files of slice_route_5 and top_route_9 (checks pass),-,-,-,-,-,-,handoff_1.rst
