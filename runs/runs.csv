@@ -43,3 +43,4 @@ make_signoff_1,both,make signoff from a clean checkout (PASS at both levels; own
 scan_hold_slice,wqs_slice,timing sign-off (PASS; chains restitched by clock leaf; power PASS),+84.5,0,+8.7,0 congested gcells,0 router,"4,169.8 um2, 1,085 hold buffers",scan_hold.rst
 scan_hold_top,wqs_top,timing sign-off on scan_hold_slice (chains restitched by clock leaf),+63.8,0,+10.2,0 congested gcells,0 router,"6,115.7 um2, 3,852 hold buffers",scan_hold.rst
 scan_hold_flat,flat,flat timing on scan_hold_slice and scan_hold_top,+51.9,0,+9.9,-,-,-,scan_hold.rst
+handoff_1,both,hand-off files of slice_route_5 and top_route_9 (checks pass),-,-,-,-,-,-,handoff_1.rst
