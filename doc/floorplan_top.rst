@@ -88,8 +88,14 @@ Slices and macros
 - The macros stay clear of the slices' edges, because the slice places its
   link pins along the whole of its spine side, and a macro there would
   close the M1 to M4 access of the pins behind it.
-- Rows keep 2 um from every macro and slice. Taps (``TAPCELL_ASAP7_75t_L``)
-  stand at both ends of every row and every 25 um along it.
+- Rows keep 2 um from every macro and slice, except the band rows. Those
+  end two rows (0.54 um) from their slice, inside the keep-out, because
+  they hold the fabric ports' buffers, which must stand at the pins. In the
+  routed top the bands cover y 0.27 to 3.78 um below the south slices,
+  which start at 4.32 um, and 188.46 to 191.97 um above the north slices,
+  which end at 187.92 um.
+- Taps (``TAPCELL_ASAP7_75t_L``) stand at both ends of every row and every
+  25 um along it.
 
 Pins
 ----
@@ -104,6 +110,11 @@ response data from bit 0, response credit), and the first of them take the
 M5 window. The M5 pitch is at least two tracks (0.096 um) and the M7 pitch
 at least two tracks (0.128 um). Clock, reset and scan pins take the middle
 of the spine's M5 window, with ``clk`` at its centre.
+
+The spine rows run from x = 174.528 to 239.328 um, so the spine's centre is
+at 206.928 um. The table gives the pins of the routed top (top_route_9, the
+current build), measured in its DEF. Every window is centred on the spine
+to within 0.012 um.
 
 Every fabric pin of the top lies straight above the ``fabric_n`` pin of a
 north slice, or straight below the ``fabric_s`` pin of a south slice, on the
@@ -120,22 +131,24 @@ channel.
      - Count
      - Edge
      - Layer
-     - Extent (current)
+     - Extent (top_route_9)
    * - client, M5 window
      - 608
      - south
      - M5
-     - 76 a port, within the spine (180.0 to 242.5 um)
+     - 76 a port, within the spine (175.644 to 238.188 um, centre
+       206.916 um)
    * - client, M7 window
      - 832
      - south
      - M7
-     - 104 a port, 140 um centred on the spine (141.3 to 281.2 um)
+     - 104 a port, 140 um centred on the spine (137.040 to 276.816 um,
+       centre 206.928 um)
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 43
      - south
      - M5
-     - middle of the spine (209.2 to 213.3 um), ``clk`` at 211.26 um
+     - middle of the spine (204.924 to 208.956 um), ``clk`` at 206.940 um
    * - ``fabric_n_*``
      - 260
      - north
@@ -148,8 +161,15 @@ channel.
      - below the corridors of ``u_slice2`` and ``u_slice3``
 
 Client nets whose pins lie beside the spine reach it on M6 and M7 over
-slices 2 and 3. No other top net crosses a slice, so those tracks are kept
-for them without blockages.
+slices 2 and 3. No other top signal net crosses a slice, but these layers
+are not free over the slices. Every crossing of an M8 strap with a slice's
+M5 strap has a stacked via, and each stacked via has an M6 pad and an M7
+pad of 600 nm. Over ``u_slice3`` the routed top
+holds 2,457 of them (1,197 on VDD and 1,260 on VSS), so 2,457 M6 pads and
+2,457 M7 pads. In top_route_9 the router found no congested gcell after
+global routing and none after repair, on any layer, and detailed routing
+ended without violations. The route log gives no overflow figure per
+layer.
 
 Power grid
 ----------
@@ -197,9 +217,14 @@ cuts need 45 nm apart and the default arrays stand 34 nm apart. The vias
 from M8 to M9 use a cut pitch of 0.114 um. M5 straps stay out of the
 channel, so that the fabric wires cross it on M5 unhindered, except for the
 band straps beside the fabric pins. The spine's M5 straps stop at the ends of
-the spine rows, clear of the client pins on the south edge. The kit gives M8
-and M9 no resistance, so every stage sets 8.4e-3 and 8.9e-3 from the
-extraction rules.
+the spine rows, clear of the client pins on the south edge.
+
+The kit gives M8 and M9 no resistance, so every stage sets 8.4e-3 and
+8.9e-3 kohm per um for them, the figures of the extraction rules for a wire
+of 40 nm. That is 8.4 and 8.9 ohm per um, or 0.34 and 0.36 ohm per square.
+These values serve the parasitic estimates of the flow. The sign-off's IR
+run sets its own sheet resistances, and takes 0.401 ohm per square for M8
+and M9.
 
 A stacked via from M5 to M8 takes the height of the M8 strap in its M6 and
 M7 pads, and neither layer may be wider than 640 nm across its direction
