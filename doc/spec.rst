@@ -571,6 +571,11 @@ Timing budget
    * - GDEQ pick, S0 register to the queue-state and flow-state address pins
      - 1025
      - 1111 - 33 - 53
+   * - GDEQ pick after the late change, flow-state macro output through the
+       forward selects, sequence compare, held-bit fold and picker to the
+       queue-state and flow-state address pins
+     - 785
+     - 1111 - 33 - 240 - 53
    * - client input or output, inside the block
      - 578
      - 1111 - 33 - 500 external
@@ -579,25 +584,29 @@ Timing budget
      - 1111 - 33 - 555 external
 
 The SRAM figures rest on the typical view of an abstract SRAM model, so the
-two loop budgets are estimates. Cell and net derates are 5% early and late,
+loop budgets are estimates. Cell and net derates are 5% early and late,
 and hold uncertainty is 8 ps. Every SRAM input needs about 50 ps of hold at
 every corner. Placed timing at the slow corner, with scan flops, clock
 gates, derates and uncertainty in, must come within 5% of the period (56 ps)
 before the first full pass.
+
+In the frozen slice a release clears the held bit in the pick's fold from a
+stored bit of the queue (one item out), so no path runs from the flow-state
+macro to the address pins. The routed slice confirms this, with no such
+path even unconstrained. The late change gates that clear with its
+sequence compare, which reads the release count from the flow-state macro
+after forwarding, and so it adds the compare to the pick path. The third
+row covers that path. Every forwarded value and every held bit is gated by
+the drop, so a dropped release changes neither the next operation's view
+nor the pick.
 
 
 Slice port budgets
 ------------------
 
 Each slice port has a budget outside the slice, counted from the mean clock
-arrival at the slice's registers. The link, reset and scan pins get 500 ps,
-since they face the top's X2 and response FIFO registers a few um away in
-the spine. The fabric pins get 580 ps in and out, so that the feedthrough
-closes both at the die edge (555 ps outside the top plus the top's short
-wire) and across the channel between a north and a south slice
-(580 + 580 ps leaves 82 ps for the channel). In shift mode every slice port
-gets 1,000 ps. The derivation is in Slice outline and budgets, section
-"Port budgets".
+arrival at the slice's registers. The figures and their derivation are in
+Slice outline and budgets, section "Port budgets".
 
 
 Floorplan
@@ -738,7 +747,8 @@ Power
 Static IR drop is limited to 3% per rail. The drops of the top grid and the
 slice grid add along the path from a bump to a cell, so we give 2% to the
 top, which carries the current of all four slices from its bump sites on
-M9, and 1% to each slice. Each SRAM counts as 3 mW at full access rate, an
+M9, and 1% to each slice. The percentages are of 0.70 V, the supply at
+which the sign-off runs its IR analysis, so 3% is 21 mV. Each SRAM counts as 3 mW at full access rate, an
 estimate, so the macros alone draw 24 mW in each slice and 12 mW in the top.
 
 
