@@ -69,7 +69,80 @@ holds the following.
 
 The scheduler fills the rows below the banks. Macros keep a halo of 1.08 um
 free of rows, and each macro's lower edge sits on the 0.048 um M4 track grid,
-so that its pins lie on tracks.
+so that its pins lie on tracks. The grid counts from the die's lower-left
+corner, not from the core. The floorplan script rounds each macro's y down
+to a multiple of 0.048 um in die coordinates, and the M4 tracks lie at
+0.012 um plus multiples of 0.048 um, where the macros' pins fall (their
+first pin is centred 0.060 um above the macro's edge). The core edge at
+1.08 um is not on this grid. The top places every slice at a multiple of
+2.16 um, so the grid stays in step in all four places.
+
+The flow unit (``u_flow``, 109 cells, 23.7 um2) stands in the pin channel
+between the queue-state and flow-state files and below them, over
+x = 143.2 to 152.9 um and y = 41.6 to 67.5 um in the routed slice. The room
+for the late change is the free area of the rows there, which we measured
+in the routed DEF with the macros and their halos taken out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Area
+     - Rows (um2)
+     - Cells (um2)
+     - Free (um2)
+   * - bounding box of ``u_flow``
+     - 152.7
+     - 92.2 (60.4%)
+     - 60.5
+   * - the box widened by 5 um
+     - 453.6
+     - 254.9 (56.2%)
+     - 198.7
+   * - the box widened by 10 um
+     - 917.3
+     - 419.2 (45.7%)
+     - 498.1
+
+The free area holds filler cells only.
+
+Power grid
+----------
+
+The slice carries its supply on M1 and M2 rails along the rows and on M5
+straps across the whole slice, over the macros too. The M5 straps are the
+slice's supply pins, and the top joins them from its M8 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Layer
+     - Width, pitch
+     - Extent
+     - Joined to
+   * - M1, M2
+     - 0.018 um rails, 0.54 um
+     - every row
+     - each other, and M5
+   * - M5
+     - 0.12 um straps, a VDD and a VSS strap 0.072 um apart every 2.7 um,
+       the first 0.3 um from the core edge
+     - full height of the slice (y = 1.071 to 85.329 um)
+     - the rails, the macros' M4 supply bars, and the top's M8
+
+The macros' supply pins are M4 bars across the macro. Wherever an M5 strap
+crosses a bar it drops an M4 to M5 via, 132 a net over the flow-state
+file.
+The straps stand 2.7 um apart because at 5.4 um the static drop on VSS
+reached 1.04% against the slice's 1%, at a clock buffer between the
+register files on the north edge.
+
+The slice's share of the static drop is 1% of 0.70 V (7 mV), the supply at
+which the sign-off runs its IR analysis. The slice's own IR run feeds the
+grid over its M5 pins along their whole length. In the last sign-off of
+the slice (slice_route_5) the worst drop was 0.48% on VDD (3.39 mV) and
+0.45% on VSS.
 
 Port budgets
 ------------
@@ -183,6 +256,46 @@ Summary
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
 10 fF. Derates are 5% early and late on cells and nets, and 10% on the
 macros, whose Liberty is a typical view only.
+
+Top fabric ports
+~~~~~~~~~~~~~~~~
+
+The top's own fabric ports are constrained as follows. Each input is driven
+by ``BUFx4_ASAP7_75t_L`` and each output carries 10 fF, like every port of
+the top, and the delays count from the mean clock arrival at the top's
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Ports
+     - Mode
+     - Input max (ps)
+     - Output max (ps)
+     - Min (ps)
+   * - ``fabric_n_data*``, ``fabric_n_valid``, ``fabric_s_credit``
+     - func
+     - 555
+     -
+     - 0
+   * - ``fabric_s_data*``, ``fabric_s_valid``, ``fabric_n_credit``
+     - func
+     -
+     - 555
+     - 0
+   * - all fabric ports
+     - shift
+     - 500
+     - 500
+     - 0
+
+In the flat timing of the routed top and slices at FF (run flat_timing_2,
+from the figures of its session) the fabric paths across the slices' edges
+meet hold by at least 26.2 ps on the inputs (``u_slice0`` and ``u_slice1``)
+and 30.5 ps on the outputs (``u_slice2``). That run used top_route_9, whose port buffers stand in the
+bands over the fabric pins. The bands came in with top_route_5, before the
+first flat run.
 
 Budgets in the placed contexts
 ------------------------------
