@@ -71,7 +71,8 @@ plan. The plan was fixed as the table shows.
      - high
      - The banks form two facing pairs in a row and the register files two
        facing pairs stacked two high. The backs of neighbouring pairs abut,
-       and the outline is fixed from the first synthesis.
+       and the outline is fixed from the first synthesis. The register
+       files were later changed to one row, see F1.
      - slice floorplan run
    * - DR7
      - About 9,400 flops of FIFOs, maps and pipeline registers need about
@@ -174,7 +175,8 @@ Findings from the flow
 ----------------------
 
 One fault of the plan was found by a flow run rather than by the review. The
-fix changes the slice floorplan, and it has not yet had a review of its own.
+fix changes the slice floorplan, and it was reviewed with the other
+floorplan changes (rows FP1 to FP8).
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +201,218 @@ fix changes the slice floorplan, and it has not yet had a review of its own.
        stripes 40 nm earlier, since the kit's stripes end 24 nm from the
        signal pins against 40 nm of M4 spacing.
      - slice route runs and the slice's whole sign-off run
+
+Reviews of the floorplan changes and of the late change
+-------------------------------------------------------
+
+Two later changes were reviewed the same way, each by one reviewer who had
+no part in the change and was given only the requirements and the
+documents of the change. Each worked concrete cases through it and
+reported only faults that could be shown.
+
+The first review covered the changed floorplan: the register files in one
+row, the top's core to within a row of the die edge with buffer bands over
+the fabric pins, and the redrawn M5 to M8 grid. Its findings are rows FP1
+to FP8. Every one of them was a fault of the documents, and the layout
+meets the requirements as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - FP1
+     - Top floorplan put the client pin windows 4.32 um east of the
+       spine's centre (M5 at 180.0 to 242.5 um, M7 at 141.3 to 281.2 um, ``clk``
+       at 211.26 um), while the spine runs from 174.528 to 239.328 um (centre
+       206.928 um).
+     - high
+     - The layout was right and the figures were stale. The document now gives
+       the pins measured in the DEF of top_route_9: 608 M5 pins at 175.644 to
+       238.188 um, 832 M7 pins at 137.040 to 276.816 um, the 43 clock, reset and
+       scan pins at 204.924 to 208.956 um, and ``clk`` at 206.940 um.
+     - top pin placement run. The floorplan check of pin sides covers the
+       slice's pins only and does not check the top's window centre.
+   * - FP2
+     - The specification's slice port budgets still gave 580 ps for the
+       fabric pins and 500 ps for the scan pins, against 620 and 750 ps in Slice
+       outline and budgets and in the constraints.
+     - medium
+     - The specification gives no figures there and cites Slice outline and
+       budgets, section "Port budgets".
+     - the port limits of the slice's sign-off
+   * - FP3
+     - After the late change a release that clears the owner is folded
+       into the S0 pick from S1, so a path runs from the flow-state macro output
+       through the forward selects, the count compare, the held-bit fold and the
+       picker to the address pins. Its budget is 1111 - 33 - 240 - 53 = 785 ps,
+       not the 1025 ps that the budget table gave for the pick.
+     - medium
+     - The budget table has a row for this path at 785 ps. The specification
+       states that the late change adds its compare to the path and that every
+       forwarded and held value is gated by the drop. In the frozen slice the
+       fold takes the clear from a stored bit, and the routed slice has no timed
+       path from the flow-state macro to the address pins.
+     - the whole-slice setup check of sign-off at SS, and the late change's
+       re-sign-off
+   * - FP4
+     - The hold and load figures of the top's fabric ports were not
+       stated (minimum input and output delay, driving cell, load).
+     - medium
+     - Slice outline and budgets, section "Top fabric ports", gives 555 ps
+       maximum and 0 minimum in functional mode, 500 ps in shift,
+       ``BUFx4_ASAP7_75t_L`` and 10 fF, and the flat hold at FF across the slices'
+       edges (26.2 ps on the fabric inputs, 30.5 ps on the outputs). That flat run
+       (flat_timing_2) had the bands and port buffers placed, since they came in
+       with top_route_5.
+     - top sign-off hold at FF, flat timing run flat_timing_2
+   * - FP5
+     - The IR split could not be checked at the register-file row. The
+       documents gave neither the slice's M5 strap width and pitch, nor how the
+       straps join the register files' M4 bars, nor the voltage of the
+       percentages, and the M8 and M9 resistances had no units.
+     - medium
+     - Slice outline and budgets, section "Power grid", gives the slice's grid
+       (0.12 um M5 straps in VDD and VSS pairs every 2.7 um, over the macros too,
+       with an M4 to M5 via at each crossing with a macro's M4 bar). The
+       percentages are of 0.70 V. The M8 and M9 figures are 8.4e-3 and 8.9e-3 kohm
+       per um (0.34 and 0.36 ohm per square), and the sign-off's IR run takes
+       0.401 ohm per square. The slice's own IR run feeds its grid over its M5
+       pins.
+     - the IR check of each level's sign-off (0.48% in the slice, 1.53% in the
+       top)
+   * - FP6
+     - The fabric buffer bands (y = 0.27 to 3.78 um) lie 0.54 um from
+       the slices, inside the 2 um row keep-out from every macro and slice.
+     - low
+     - The keep-out now states the exception and its reason. The band rows
+       hold the fabric ports' buffers, which must stand at the pins.
+     - top floorplan run
+   * - FP7
+     - "Client tracks over slices 2 and 3 are kept without blockages"
+       was untrue. Every crossing of an M8 strap with a slice's M5 strap has a
+       stacked via with an M6 and an M7 pad.
+     - low
+     - The text is corrected. Over ``u_slice3`` there are 2,457 stacked vias,
+       each with an M6 and an M7 pad. top_route_9 had no congested gcell after
+       global routing and no router violation. Its log gives no overflow per
+       layer.
+     - top route run top_route_9
+   * - FP8
+     - No figure was given for the room beside ``slice_flow``, and the
+       0.048 um M4 grid of the macro edges was not tied to core or die
+       coordinates.
+     - low
+     - Slice outline and budgets gives the free row area around the flow
+       unit's cells (60.5 um2 in their bounding box, 198.7 um2 with 5 um around
+       it) and states that the grid counts from the die's lower-left corner.
+     - measured on the routed slice; no check covers either figure
+
+The second review covered the late change. Rows LC1 to LC8 apply to the
+patched copy of the design, which carries the fixes and the tests named
+here. The frozen design is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - LC1
+     - A mode write between issue and release drops old releases for
+       good. An ORDERED item with sequence 5 is out, a mode write to PARALLEL
+       clears the counts, and its REL compares 5 with 0, gets status 7 and keeps
+       the tag, since PARALLEL never advances. With ATOMIC written again to
+       ATOMIC, a stale item passes (0 = 0) and clears the new owner.
+     - high
+     - The check applies only when the item's mode at dequeue, carried with
+       its tag, is ORDERED or ATOMIC and equals the flow's current forwarded mode.
+       Otherwise there is no check, as before the change. The interface allows a
+       mode write only on a drained flow, every item dequeued from it released
+       OK, and states that the ATOMIC to ATOMIC case with stale items is outside
+       the rules and has an undefined outcome.
+     - ECO bench run late_change (the PARALLEL case answered OK with its tag
+       freed, stale ORDERED to ATOMIC and ATOMIC to ORDERED items passing),
+       pipeline model in its late-change variant
+   * - LC2
+     - A PARALLEL item is out (sequence 0) while the flow is set to
+       ORDERED and its release count reaches 1. Its release would be dropped.
+     - high
+     - Covered by LC1: the mode at dequeue differs from the current mode, so
+       there is no check and no advance. The specification states that the
+       item's mode at dequeue decides whether the check applies, together with
+       the current mode, and whether the count advances.
+     - ECO bench run late_change (this case, and a PARALLEL REL on a PARALLEL
+       flow), pipeline model in its late-change variant
+   * - LC3
+     - Two RELs of one flow close together compare against a stale
+       release count, including after the first was dropped.
+     - high
+     - The compare uses the forwarded release count, the same value that the
+       count update uses. A dropped REL forwards its word with the count
+       unchanged.
+     - ECO bench run late_change (two RELs of one flow 0 to 3 cycles apart, in
+       order, out of order, the first dropped and then the right one, and mixed
+       with a DEQ of the same flow), pipeline model in its late-change variant
+   * - LC4
+     - The compare adds logic to the forwarding path of the flow
+       word.
+     - medium
+     - No structural change. The flow-state loop is not the next-pointer loop,
+       and the re-sign-off of the patched database records the worst path through
+       the compare.
+     - ECO re-sign-off
+   * - LC5
+     - One slow item of an ORDERED or ATOMIC flow makes every later
+       release of the flow a drop that keeps its tag. After 128 held tags every
+       DEQ and GDEQ of the slice is answered RETRY.
+     - medium
+     - None in the RTL. The interface states the software rule: release in
+       dequeue order within a flow and bound the items in flight per flow,
+       because the tags are shared by the whole slice.
+     - ECO bench run late_change (seq 0 held while more items are taken and
+       released out of order, RETRY once the tags run out, and every tag back
+       after seq 0 and the rest are released in order)
+   * - LC6
+     - Software cannot tell from a dropped release when its turn
+       comes.
+     - medium
+     - A BAD_SEQ response carries the REL's sequence and the flow's current
+       release count, not advanced, in the fields of an OK release (data[7:0] and
+       data[15:8]). The interface documents this and the rule: release in dequeue
+       order, never block on a dropped REL, and send it again after the earlier
+       item is released.
+     - ECO bench run late_change (the fields of a status 7 response)
+   * - LC7
+     - The interface text did not match the change: status 7 had no
+       name, the ORDERED row allowed releases in any order, and the row for one
+       tag with two RELs did not cover a drop.
+     - low
+     - Status 7 is named BAD_SEQ with its meaning. BAD_TAG (tag not held, or
+       held by another core) comes before BAD_SEQ. The ORDERED row is changed,
+       and the row for one tag with two RELs says that after BAD_SEQ the tag stays
+       held and a REL sent again is checked again.
+     - ECO bench run late_change (a REL from the wrong core with a wrong
+       sequence gets BAD_TAG)
+   * - LC8
+     - A GDEQ right after a dropped REL of an owned ATOMIC queue must
+       still see the queue held.
+     - low
+     - The held bit is computed from the gated new flow word, so it follows the
+       drop and the owner is unchanged.
+     - ECO bench run late_change (such a GDEQ does not pick the queue and gets
+       LOCKED or another queue), pipeline model in its late-change variant
+
+The reviewer also found these sound: an ORDERED drop keeps the count and
+the tag and passes when sent again, an ATOMIC drop keeps the owner, the
+sequence wraps at 256 with 8-bit equality and at most 128 items in flight
+per slice, the top needs no change because it keeps the tag on any answer
+but OK, reset clears every count, the GDEQ credits are untouched, and the
+status fits its 3 bits with no pin change.
