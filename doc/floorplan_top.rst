@@ -164,9 +164,8 @@ Client nets whose pins lie beside the spine reach it on M6 and M7 over
 slices 2 and 3. No other top signal net crosses a slice, but these layers
 are not free over the slices. Every crossing of an M8 strap with a slice's
 M5 strap has a stacked via, and each stacked via has an M6 pad and an M7
-pad of 600 nm. Over ``u_slice3`` the routed top
-holds 2,457 of them (1,197 on VDD and 1,260 on VSS), so 2,457 M6 pads and
-2,457 M7 pads. In top_route_9 the router found no congested gcell after
+pad of 600 nm. Over ``u_slice3`` the routed top holds 2,457 of them (1,197
+on VDD and 1,260 on VSS), so 2,457 M6 pads and 2,457 M7 pads. In top_route_9 the router found no congested gcell after
 global routing and none after repair, on any layer, and detailed routing
 ended without violations. The route log gives no overflow figure per
 layer.
