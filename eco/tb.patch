@@ -209,15 +209,15 @@ index 022e695..4a8edfa 100644
        "exhaustion": run_exhaustion();
 diff --git a/tb/wqs_tb_late.svh b/tb/wqs_tb_late.svh
 new file mode 100644
-index 0000000..4a9fd14
+index 0000000..bb3d43d
 --- /dev/null
 +++ b/tb/wqs_tb_late.svh
-@@ -0,0 +1,342 @@
+@@ -0,0 +1,412 @@
 +  // LATE CHANGE
 +  // A REL is dropped with BAD_SEQ when its sequence differs from the release
 +  // count of its flow, while the flow is still in the ORDERED or ATOMIC mode
 +  // that the item was dequeued in. Each case below names the finding of the
-+  // design review or the pipeline model's bad variant that it answers.
++  // design review that it answers.
 +
 +  // DEQ count items of one queue from one port, a core each in turn; the
 +  // tags come back in sequence order
@@ -288,7 +288,7 @@ index 0000000..4a9fd14
 +    release_check(2, 5, rsp.tag, ST_OK, 2, 3);
 +  endtask
 +
-+  // E1, E2 and the bad variant CHECK_IN_DEQUEUE_MODE: a release whose flow
++  // E1, E2: a release whose flow
 +  // changed mode after the DEQ is not judged, and advances the count by the
 +  // mode it was dequeued in
 +  task automatic late_mode_writes();
@@ -351,7 +351,7 @@ index 0000000..4a9fd14
 +    set_mode(q, MODE_PARALLEL);
 +  endtask
 +
-+  // E3 and the bad variant CHECK_FORWARDED_COUNT: two or three RELs of one
++  // E3: two or three RELs of one
 +  // flow, and a DEQ of it, 0 to 3 idle cycles apart from one port
 +  task automatic late_back_to_back();
 +    int tags[$];
@@ -459,9 +459,76 @@ index 0000000..4a9fd14
 +    end
 +  endtask
 +
-+  // The bad variant DROP_KEEPS_COUNT: a dropped release followed by the
-+  // one whose turn it is, back to back
-+  task automatic late_drop_keeps_count();
++  // PIPELINE MODEL COUNTEREXAMPLES
++  // One case for each bad variant of the pipeline model's late change,
++  // after its trace. Two RELs of one core cannot be in flight at once here,
++  // so two cores of an ORDERED flow stand in for the one ATOMIC owner of a
++  // trace where needed.
++
++  // CHECK_FORWARDED_COUNT: REL seq 0 and REL seq 1 of one flow back to back,
++  // and one idle cycle apart; the second must see the count of the first
++  task automatic check_forwarded_count();
++    int tags[$];
++    int q;
++    longint start;
++    q = 3 * QUEUES_PER_SLICE + 182;
++    configure(q, 0, 1, MODE_ORDERED);
++    for (int gap = 0; gap < 2; gap++) begin
++      bench.fill(6, q, 2);
++      wait_idle();
++      take_items(6, q, 2, 0, tags);
++      wait_credits(6, REQUEST_CREDITS);
++      start = bench.cycle + 1;
++      void'(bench.push_at(6, 0, OP_REL, 0, tags[0], 0, ST_OK, start, 7'h0));
++      void'(bench.push_at(6, 1, OP_REL, 0, tags[1], 0, ST_OK, start + gap + 1, 7'h0));
++      wait_idle();
++    end
++  endtask
++
++  // DROP_KEEPS_COUNT: the ATOMIC owner takes two items and releases the
++  // second; the answer carries the count as it was, and the owner stays
++  task automatic drop_keeps_count();
++    response_t rsp;
++    int tags[2];
++    int q;
++    q = 3 * QUEUES_PER_SLICE + 183;
++    configure(q, 0, 1, MODE_ATOMIC);
++    bench.fill(6, q, 3);
++    wait_idle();
++    call(6, 1, OP_DEQ, q, 0, 0, ST_OK, rsp);
++    tags[0] = rsp.tag;
++    call(6, 1, OP_DEQ, q, 0, 0, ST_OK, rsp);
++    tags[1] = rsp.tag;
++    release_check(6, 1, tags[1], ST_BAD_SEQ, 1, 0);
++    call(6, 2, OP_DEQ, q, 0, 0, ST_LOCKED, rsp);
++    release_check(6, 1, tags[0], ST_OK, 0, 1);
++    release_check(6, 1, tags[1], ST_OK, 1, 2);
++    call(6, 2, OP_DEQ, q, 0, 0, ST_OK, rsp);
++    release_check(6, 2, rsp.tag, ST_OK, 2, 3);
++  endtask
++
++  // CHECK_IN_DEQUEUE_MODE: one core takes two items of an ORDERED flow, the
++  // flow is set PARALLEL, and the later item's release must pass
++  task automatic check_in_dequeue_mode();
++    response_t rsp;
++    int tags[2];
++    int q;
++    q = 3 * QUEUES_PER_SLICE + 184;
++    configure(q, 0, 1, MODE_ORDERED);
++    bench.fill(6, q, 2);
++    wait_idle();
++    call(6, 1, OP_DEQ, q, 0, 0, ST_OK, rsp);
++    tags[0] = rsp.tag;
++    call(6, 1, OP_DEQ, q, 0, 0, ST_OK, rsp);
++    tags[1] = rsp.tag;
++    set_mode(q, MODE_PARALLEL);
++    release_check(6, 1, tags[1], ST_OK, 1, 1);
++    release_check(6, 1, tags[0], ST_OK, 0, 2);
++    set_mode(q, MODE_PARALLEL);
++  endtask
++
++  // A dropped release followed by the one whose turn it is, back to back
++  task automatic late_drop_then_turn();
 +    int tags[$];
 +    int q;
 +    longint start;
@@ -539,7 +606,10 @@ index 0000000..4a9fd14
 +    late_back_to_back();
 +    late_tags();
 +    late_held();
-+    late_drop_keeps_count();
++    late_drop_then_turn();
++    check_forwarded_count();
++    drop_keeps_count();
++    check_in_dequeue_mode();
 +    drain(1);
 +    bench.check_items(1);
 +  endtask
