@@ -16,9 +16,9 @@ slots), because stale values multiply the states without adding behaviour.
 Running the models
 ------------------
 
-``make model`` at the top, or ``make -C model``, runs both models and
-prints the result of each. ``make -C model late-change`` runs the message
-model with the release-order check of the late change. ``make -C model
+``make model`` at the top, or ``make -C model``, runs both models and the
+late-change variant of each, and prints the result of each run. ``make -C
+model late-change`` runs the two late-change variants alone. ``make -C model
 check-fails`` builds every known bad variant and fails unless each one gives
 a counterexample. Results and traces are written to ``build/model``. These
 targets run outside CI.
@@ -126,10 +126,52 @@ the reference, and an idle slice must hold the reference's queue counts,
 flow words and free count. The scheduler registers are checked only through
 the GDEQ responses.
 
-Left out are CFG, PARALLEL flows, more than one group and the late change.
+Left out are CFG, PARALLEL flows and more than one group. The late-change
+variant below adds mode writes, and with them PARALLEL flows.
 REL from the wrong core is off by default. It writes nothing and doubles
 the states. With it on, the model passes with 24,264,065 states in 335 s,
 past the five-minute limit.
+
+Late-change variant
+~~~~~~~~~~~~~~~~~~~
+
+The variant sets ``RELEASE_ORDER_CHECK`` and ``MODE_WRITES``. A REL in S1
+is judged when its mode at dequeue is ORDERED or ATOMIC and equals the mode
+of the forwarded flow word. It is dropped with BAD_SEQ when its sequence
+differs from the forwarded release count. A dropped REL writes the flow
+word unchanged, so a REL right behind it is forwarded the same count and
+owner. A mode write is a CFG that writes the flow word in S1 with the new
+mode, no owner and both counts at 0, and clears the held bit through the S1
+fold. The mode of the flow word, not a constant of the queue, now decides
+what a DEQ does. The reference applies the rule of the interface, and a
+BAD_SEQ response must carry the sequence and release count of the
+reference.
+
+Mode writes may come while items are out, which the interface allows only
+for a drained flow. The reference judges such a release by the same rule,
+so the model also covers the case that the interface leaves undefined (a
+write to the same mode), as one reading of it.
+
+The variant is cut down to stay under five minutes:
+
+==============================  =============  ===============================
+Size                            Frozen run     Late-change run
+==============================  =============  ===============================
+descriptor slots                3              2
+weight of the ATOMIC queue      2              1
+weight of the ORDERED queue     0 or 1         1
+mode writes                     none           one per run, to queue 1 (ORDERED
+                                               at reset), any of the three modes
+==============================  =============  ===============================
+
+It therefore leaves out the three-slot free-list cases and credit reloads
+over a weight of 2, which the change does not touch and the frozen run
+checks, and a queue of weight 0. Items of the ATOMIC queue never meet a mode
+write, so a stale ATOMIC item is left to the bench. A run with three slots
+and mode writes to either queue at any time passed 29 million states
+unfinished after 330 s. One with two slots, a single mode write and the
+ATOMIC queue at weight 2 passed 31 million states unfinished in the same
+time.
 
 Results
 -------
@@ -141,7 +183,8 @@ Run                            States      Rules       Time    Result
 =============================  ==========  ==========  ======  ========
 message model                  8,030,764   26,415,686  106 s   no error
 message model, late change     3,115,312   10,287,164  37 s    no error
-pipeline model                 12,804,914  64,502,922  165 s   no error
+pipeline model                 12,804,914  64,502,922  170 s   no error
+pipeline model, late change    19,531,036  105,395,220 206 s   no error
 =============================  ==========  ==========  ======  ========
 
 Every bad variant below gives a counterexample. The traces are the shortest
@@ -185,10 +228,23 @@ Constant set to false                 Finding     Counterexample                
                                                   work is its ATOMIC flow
 ``LOCKED_BESIDE_UNPICKABLE_WORK``     interface   q1 has weight 0 and work, core 0 takes q0,      GDEQ while one queue is held and a queue of weight 0 holds work
                                                   and the GDEQ right behind answers LOCKED
+``CHECK_FORWARDED_COUNT``, late       E3          the owner of q0 takes seq 0 and 1 and releases  ``check_forwarded_count``: RELs of seq 0 and 1 back to back and one
+                                                  both back to back, and the second is compared   cycle apart, both OK
+                                                  with the count in the macro and dropped
+``DROP_KEEPS_COUNT``, late            E6, E8      the owner of q0 takes seq 0 and 1 and releases  ``drop_keeps_count``: the owner's later item dropped with the count
+                                                  seq 1, and the BAD_SEQ answer carries an        unchanged, another core's DEQ LOCKED, then both released in order
+                                                  advanced count
+``CHECK_IN_DEQUEUE_MODE``, late       E1          one core takes seq 0 and 1 of q1, q1 is set     ``check_in_dequeue_mode``: both items released OK after the mode
+                                                  PARALLEL, and the release of seq 1 is dropped   write, the later one first
 ====================================  ==========  ==============================================  ==================================================================
 
-The late-change variant also stops cores from releasing tags that they do
-not hold, so that its trace is the dropped release. The last two rows change
+The message model's late-change variant also stops cores from releasing
+tags that they do not hold, so that its trace is the dropped release. The
+three late rows of the pipeline model are bad variants of its late-change
+variant, and their traces are the first found on 4 threads. The bench cases
+named in them are in the late change's bench patch, and two cores of an
+ORDERED flow stand in for the ATOMIC owner where a trace has one core send
+two RELs at once. The last two rows change
 the reference, not the design. They show where the design and a reading of
 the interface part.
 

@@ -6,6 +6,7 @@ RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck --pack-state off 
 CFLAGS := -std=c11 -O2 -mcx16
 
 MODELS := wqs_messages wqs_pipeline
+LATE_MODELS := wqs_messages_late wqs_pipeline_late
 
 # Each fault flips one constant of a model to false. The checker must then find a counterexample.
 MESSAGE_FAULTS := OWNER_KEPT_UNTIL_DRAINED TAG_FREED_ONLY_ON_OK RESERVE_RESPONSE_CREDIT
@@ -14,20 +15,22 @@ PIPELINE_FAULTS := FORWARD_NEXT_FROM_S2 FORWARD_WORDS_FROM_S2 FORWARD_WORDS_FROM
   FORWARD_FREE_TAIL_FROM_S2 CORRECT_FREE_COUNT_FROM_S2 FOLD_S1_WORK FOLD_S1_HELD \
   ENQ_WORK_ONLY_WITH_SLOT COUNT_FROM_QUEUE_WORD RELOAD_WITHOUT_ELIGIBLE_CREDIT \
   LOCKED_FOR_ANY_OWNER LOCKED_BESIDE_UNPICKABLE_WORK
+LATE_PIPELINE_FAULTS := CHECK_FORWARDED_COUNT DROP_KEEPS_COUNT CHECK_IN_DEQUEUE_MODE
 
 FAULTS := $(MESSAGE_FAULTS:%=$(BUILD)/fail/wqs_messages-%.fail) \
   $(PIPELINE_FAULTS:%=$(BUILD)/fail/wqs_pipeline-%.fail) \
-  $(BUILD)/fail/wqs_messages-DROPPED_RELEASE_FREES_TAG.fail
+  $(BUILD)/fail/wqs_messages-DROPPED_RELEASE_FREES_TAG.fail \
+  $(LATE_PIPELINE_FAULTS:%=$(BUILD)/fail/wqs_pipeline_late-%.fail)
 
 .PHONY: all late-change check-fails clean tool
 .SECONDARY:
 
 SUMMARY = for log in $^; do echo "$$(basename $$log .log): $$(grep -A2 'Status:' $$log | tail -n 1 | sed 's/^\s*//') $$(grep 'states, .* rules fired in' $$log | sed 's/^\s*//')"; done
 
-all: $(MODELS:%=$(BUILD)/%.log)
+all: $(MODELS:%=$(BUILD)/%.log) $(LATE_MODELS:%=$(BUILD)/%.log)
 	@$(SUMMARY)
 
-late-change: $(BUILD)/wqs_messages_late.log
+late-change: $(LATE_MODELS:%=$(BUILD)/%.log)
 	@$(SUMMARY)
 
 check-fails: $(FAULTS)
@@ -61,8 +64,19 @@ $(BUILD)/wqs_messages_late.m: wqs_messages.m | $(BUILD)
 	sed 's/^  RELEASE_ORDER_CHECK: false;/  RELEASE_ORDER_CHECK: true;/' $< > $@
 	grep -q '^  RELEASE_ORDER_CHECK: true;' $@
 
-$(BUILD)/wqs_messages_late.c: $(BUILD)/wqs_messages_late.m | tool
+$(BUILD)/%_late.c: $(BUILD)/%_late.m | tool
 	$(RUMUR) $(RUMUR_FLAGS) $< --output $@
+
+# The pipeline's late variant also writes modes, on a cut-down slice that
+# keeps each run under five minutes.
+LATE_PIPELINE := -e 's/^  RELEASE_ORDER_CHECK: false;/  RELEASE_ORDER_CHECK: true;/' \
+  -e 's/^  MODE_WRITES: false;/  MODE_WRITES: true;/' -e 's/^  SLOTS: 3;/  SLOTS: 2;/' \
+  -e 's/^ruleset last_weight: 0..1 do/ruleset last_weight: 1..1 do/' -e 's/^  weight\[0\] := 2;/  weight[0] := 1;/'
+
+$(BUILD)/wqs_pipeline_late.m: wqs_pipeline.m | $(BUILD)
+	sed $(LATE_PIPELINE) $< > $@
+	test $$(grep -c -e '^  RELEASE_ORDER_CHECK: true;' -e '^  MODE_WRITES: true;' -e '^  SLOTS: 2;' \
+	  -e '^ruleset last_weight: 1..1 do' -e '^  weight\[0\] := 1;' $@) -eq 5
 
 # KNOWN BAD VARIANTS
 
@@ -71,6 +85,10 @@ $(BUILD)/fail/wqs_messages-%.m: wqs_messages.m | $(BUILD)/fail
 	grep -q '^  $*: false;' $@
 
 $(BUILD)/fail/wqs_pipeline-%.m: wqs_pipeline.m | $(BUILD)/fail
+	sed 's/^  $*: true;/  $*: false;/' $< > $@
+	grep -q '^  $*: false;' $@
+
+$(BUILD)/fail/wqs_pipeline_late-%.m: $(BUILD)/wqs_pipeline_late.m | $(BUILD)/fail
 	sed 's/^  $*: true;/  $*: false;/' $< > $@
 	grep -q '^  $*: false;' $@
 

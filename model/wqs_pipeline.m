@@ -38,6 +38,19 @@ const
   -- queue of weight 0 does not turn LOCKED into EMPTY.
   LOCKED_BESIDE_UNPICKABLE_WORK: true;
 
+  -- LATE CHANGE
+  -- The release-order check is off in the frozen design. Mode writes are
+  -- left out of the frozen run for its state count, and the late run needs
+  -- them for releases that meet a mode write.
+  RELEASE_ORDER_CHECK: false;
+  MODE_WRITES: false;
+  MODE_WRITE_LIMIT: 1;           -- mode writes in one run
+
+  -- Paths of the release-order check, true in its design.
+  CHECK_FORWARDED_COUNT: true;   -- compare with the forwarded release count
+  DROP_KEEPS_COUNT: true;        -- a dropped release leaves count and owner alone
+  CHECK_IN_DEQUEUE_MODE: true;   -- judge a release only while its flow keeps the mode of its DEQ
+
 type
   QueueId: 0..QUEUES-1;
   SlotId: scalarset(SLOTS);
@@ -48,8 +61,8 @@ type
   Count: 0..SLOTS;
   Weight: 0..WEIGHT_MAX;
 
-  Opcode: enum { NONE, ENQ, DEQ, GDEQ, REL };
-  Status: enum { OK, EMPTY, FULL, LOCKED, BAD_TAG };
+  Opcode: enum { NONE, ENQ, DEQ, GDEQ, REL, CFG };
+  Status: enum { OK, EMPTY, FULL, LOCKED, BAD_TAG, BAD_SEQ };
   Mode: enum { PARALLEL, ORDERED, ATOMIC };
   TagState: enum { FREE, RESERVED, HELD, RELEASING };
 
@@ -60,6 +73,7 @@ type
   end;
 
   FlowWord: record
+    mode: Mode;
     owner_valid: boolean;
     owner: CoreId;
     issue: Seq;
@@ -84,6 +98,7 @@ type
     entry_seq: Seq;
     entry_core: CoreId;
     entry_mode: Mode;
+    new_mode: Mode;          -- CFG
     picked: boolean;
     status: Status;
     raw_queue: QueueWord;    -- macro output in S1
@@ -150,6 +165,7 @@ var
   abstract_flow: array [QueueId] of FlowWord;
   abstract_credit: Credits;
   abstract_last: QueueId;
+  mode_writes_done: 0..MODE_WRITE_LIMIT;
 
 -- QUEUE CONFIGURATION
 
@@ -257,7 +273,7 @@ procedure AbstractPop(q: QueueId; core: CoreId; var r: Response);
 begin
   r.status := OK;
   r.queue := q;
-  r.mode := ModeOf(q);
+  r.mode := abstract_flow[q].mode;
   r.value := abstract_queue[q].items[0];
   for i := 0 to SLOTS - 1 do
     if i > 0 & i < abstract_queue[q].count then
@@ -267,13 +283,13 @@ begin
   undefine abstract_queue[q].items[abstract_queue[q].count - 1];
   abstract_queue[q].count := abstract_queue[q].count - 1;
 
-  if ModeOf(q) = PARALLEL then
+  if abstract_flow[q].mode = PARALLEL then
     r.seq := 0;
   else
     r.seq := abstract_flow[q].issue;
     abstract_flow[q].issue := Advance(abstract_flow[q].issue);
   end;
-  if ModeOf(q) = ATOMIC then
+  if abstract_flow[q].mode = ATOMIC then
     abstract_flow[q].owner_valid := true;
     abstract_flow[q].owner := core;
   end;
@@ -281,7 +297,7 @@ end;
 
 function AbstractLocked(q: QueueId; core: CoreId): boolean;
 begin
-  return ModeOf(q) = ATOMIC & abstract_flow[q].owner_valid & abstract_flow[q].owner != core;
+  return abstract_flow[q].mode = ATOMIC & abstract_flow[q].owner_valid & abstract_flow[q].owner != core;
 end;
 
 procedure Reference(o: Operation; var r: Response);
@@ -312,7 +328,7 @@ begin
   case GDEQ:
     for k: QueueId do
       work[k] := abstract_queue[k].count > 0;
-      owned[k] := ModeOf(k) = ATOMIC & abstract_flow[k].owner_valid;
+      owned[k] := abstract_flow[k].mode = ATOMIC & abstract_flow[k].owner_valid;
     end;
     GroupPick(work, owned, false, abstract_credit, abstract_last, found, q);
     if found then
@@ -342,6 +358,11 @@ begin
     q := o.queue;
     if o.core != o.entry_core then
       r.status := BAD_TAG;
+    elsif RELEASE_ORDER_CHECK & o.entry_mode != PARALLEL & o.entry_mode = abstract_flow[q].mode &
+          o.entry_seq != abstract_flow[q].release then
+      r.status := BAD_SEQ;
+      r.seq := o.entry_seq;
+      r.count := abstract_flow[q].release;
     else
       r.status := OK;
       r.seq := o.entry_seq;
@@ -354,6 +375,14 @@ begin
       end;
       r.count := abstract_flow[q].release;
     end;
+
+  case CFG:
+    r.status := OK;
+    abstract_flow[o.queue].mode := o.new_mode;
+    abstract_flow[o.queue].owner_valid := false;
+    undefine abstract_flow[o.queue].owner;
+    abstract_flow[o.queue].issue := 0;
+    abstract_flow[o.queue].release := 0;
   end;
 end;
 
@@ -361,6 +390,9 @@ function SameResponse(opcode: Opcode; a: Response; b: Response): boolean;
 begin
   if a.status != b.status then
     return false;
+  end;
+  if a.status = BAD_SEQ then
+    return a.seq = b.seq & a.count = b.count;
   end;
   if a.status != OK then
     return true;
@@ -455,6 +487,9 @@ var
   owned: Flags;
   found: boolean;
   locked: boolean;
+  compared: Seq;
+  judged: boolean;
+  dropped: boolean;
 begin
   undefine into_s1;
   undefine into_s2;
@@ -482,9 +517,9 @@ begin
       response.queue := s2.queue;
       response.value := s2.descriptor_data;
       response.seq := s2.stamp;
-      response.mode := ModeOf(s2.queue);
+      response.mode := s2.new_flow.mode;
     end;
-    if s2.opcode = REL & s2.status = OK then
+    if s2.opcode = REL & (s2.status = OK | s2.status = BAD_SEQ) then
       response.seq := s2.entry_seq;
       response.count := s2.new_flow.release;
     end;
@@ -498,7 +533,7 @@ begin
         item[s2.tag].queue := s2.queue;
         item[s2.tag].seq := s2.stamp;
         item[s2.tag].core := s2.core;
-        item[s2.tag].mode := ModeOf(s2.queue);
+        item[s2.tag].mode := s2.new_flow.mode;
       else
         tag_state[s2.tag] := FREE;
       end;
@@ -584,7 +619,7 @@ begin
       flow := ForwardFlow(q);
       if word.count = 0 then
         into_s2.status := EMPTY;
-      elsif ModeOf(q) = ATOMIC & flow.owner_valid & flow.owner != s1.core then
+      elsif flow.mode = ATOMIC & flow.owner_valid & flow.owner != s1.core then
         into_s2.status := LOCKED;
       else
         into_s2.status := OK;
@@ -601,13 +636,13 @@ begin
         into_s2.writes_queue := true;
 
         into_s2.new_flow := flow;
-        if ModeOf(q) = PARALLEL then
+        if flow.mode = PARALLEL then
           into_s2.stamp := 0;
         else
           into_s2.stamp := flow.issue;
           into_s2.new_flow.issue := Advance(flow.issue);
         end;
-        if ModeOf(q) = ATOMIC then
+        if flow.mode = ATOMIC then
           into_s2.new_flow.owner_valid := true;
           into_s2.new_flow.owner := s1.core;
         end;
@@ -634,17 +669,35 @@ begin
         else
           fold_count := 0;
         end;
-        fold_held := held[q] | ModeOf(q) = ATOMIC;
+        fold_held := held[q] | flow.mode = ATOMIC;
       end;
     end;
 
   case REL:
     q := s1.queue;
     flow := ForwardFlow(q);
+    if CHECK_FORWARDED_COUNT then
+      compared := flow.release;
+    else
+      compared := s1.raw_flow.release;
+    end;
+    judged := RELEASE_ORDER_CHECK & s1.entry_mode != PARALLEL &
+              (!CHECK_IN_DEQUEUE_MODE | s1.entry_mode = flow.mode);
+    dropped := judged & s1.entry_seq != compared;
     if s1.core != s1.entry_core then
       into_s2.status := BAD_TAG;
+    elsif dropped & DROP_KEEPS_COUNT then
+      -- the unchanged word is written, so the next REL is forwarded the
+      -- same count
+      into_s2.status := BAD_SEQ;
+      into_s2.new_flow := flow;
+      into_s2.writes_flow := true;
     else
-      into_s2.status := OK;
+      if dropped then
+        into_s2.status := BAD_SEQ;
+      else
+        into_s2.status := OK;
+      end;
       into_s2.new_flow := flow;
       if s1.entry_mode != PARALLEL then
         into_s2.new_flow.release := Advance(flow.release);
@@ -659,6 +712,20 @@ begin
       end;
       into_s2.writes_flow := true;
     end;
+
+  case CFG:
+    q := s1.queue;
+    into_s2.status := OK;
+    into_s2.new_flow.mode := s1.new_mode;
+    into_s2.new_flow.owner_valid := false;
+    undefine into_s2.new_flow.owner;
+    into_s2.new_flow.issue := 0;
+    into_s2.new_flow.release := 0;
+    into_s2.writes_flow := true;
+    fold := true;
+    fold_queue := q;
+    fold_count := work_count[q];
+    fold_held := false;
   end;
 
   -- S0: GROUP PICK
@@ -848,6 +915,24 @@ ruleset t: TagId; c: CoreId do
   end;
 end;
 
+-- Mode writes meet items that are still out, which the interface allows
+-- only for a drained flow. The model lets them come at any time, but only
+-- to the last queue and only once, which keeps the state count down.
+ruleset q: QueueId; m: Mode do
+  rule "CFG"
+    MODE_WRITES & q = QUEUES - 1 & mode_writes_done < MODE_WRITE_LIMIT
+  ==>
+  var o: Operation;
+  begin
+    mode_writes_done := mode_writes_done + 1;
+    undefine o;
+    o.opcode := CFG;
+    o.queue := q;
+    o.new_mode := m;
+    Cycle(o);
+  end;
+end;
+
 -- RESET
 
 -- A queue of weight 0 is never picked but can be popped by DEQ.
@@ -873,6 +958,7 @@ begin
   weight[1] := last_weight;
   for q: QueueId do
     queue_mem[q].count := 0;
+    flow_mem[q].mode := ModeOf(q);
     flow_mem[q].owner_valid := false;
     undefine flow_mem[q].owner;
     flow_mem[q].issue := 0;
@@ -886,6 +972,7 @@ begin
   end;
   last_pick := 0;
   abstract_last := 0;
+  mode_writes_done := 0;
 
   -- every slot in the free list
   undefine free_head;
@@ -916,6 +1003,7 @@ begin
     if queue_mem[q].count != abstract_queue[q].count |
        flow_mem[q].issue != abstract_flow[q].issue |
        flow_mem[q].release != abstract_flow[q].release |
+       flow_mem[q].mode != abstract_flow[q].mode |
        flow_mem[q].owner_valid != abstract_flow[q].owner_valid then
       return false;
     end;
