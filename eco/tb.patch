@@ -209,10 +209,10 @@ index 022e695..4a8edfa 100644
        "exhaustion": run_exhaustion();
 diff --git a/tb/wqs_tb_late.svh b/tb/wqs_tb_late.svh
 new file mode 100644
-index 0000000..bb3d43d
+index 0000000..9735bbd
 --- /dev/null
 +++ b/tb/wqs_tb_late.svh
-@@ -0,0 +1,412 @@
+@@ -0,0 +1,411 @@
 +  // LATE CHANGE
 +  // A REL is dropped with BAD_SEQ when its sequence differs from the release
 +  // count of its flow, while the flow is still in the ORDERED or ATOMIC mode
@@ -288,9 +288,8 @@ index 0000000..bb3d43d
 +    release_check(2, 5, rsp.tag, ST_OK, 2, 3);
 +  endtask
 +
-+  // E1, E2: a release whose flow
-+  // changed mode after the DEQ is not judged, and advances the count by the
-+  // mode it was dequeued in
++  // E1, E2: a release whose flow changed mode after the DEQ is not judged,
++  // and advances the count by the mode it was dequeued in
 +  task automatic late_mode_writes();
 +    response_t rsp;
 +    int tags[$];
@@ -351,8 +350,8 @@ index 0000000..bb3d43d
 +    set_mode(q, MODE_PARALLEL);
 +  endtask
 +
-+  // E3: two or three RELs of one
-+  // flow, and a DEQ of it, 0 to 3 idle cycles apart from one port
++  // E3: two or three RELs of one flow, and a DEQ of it, 0 to 3 idle cycles
++  // apart from one port
 +  task automatic late_back_to_back();
 +    int tags[$];
 +    int q;
