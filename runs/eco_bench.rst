@@ -60,6 +60,9 @@ names the macro models only, from the root of a copied tree.
    * - same
      - ``--only bench,mutants,coverage -j 4`` at the top
      - all PASS, see below
+   * - same
+     - ``--only bench,mutants,coverage -j 4`` at the slice
+     - all PASS, see below
 
 The RTL patch was applied as found in the other engineer's worktree at
 16:29 (not yet committed there, SHA-256 ``ab4cbc90e56f9d2b``). Its content
@@ -68,7 +71,8 @@ was not read.
 Mutants and coverage
 --------------------
 
-At the top level, on the bench patch of 0ac306f (the first version,
+At the top level, on the bench patch of 0ac306f (274cfb9 changes only two
+comments) (the first version,
 d64bc8d, gave the same counts in 463 s):
 
 ::
@@ -103,6 +107,19 @@ stuck at 1 only reads while the read data is unused, so no output shows it
 and no test was added. Three of the 50 drawn mutants fell in
 ``slice_flow``, and all three were caught.
 
+At the slice level, tested where the four slices stand in the top's bench,
+the same patch gave 29 of 30 and 20 of 20 mutants caught (212 s), and 267 of
+267 lines and 160 of 160 branches covered. Two of the drawn mutants fell in
+``slice_flow``, both caught. The survivor is again that of the frozen
+sign-off::
+
+   note: survivor 6 (all): rtl/slice/slice_feed.v:32: u_feed.fabric_n_credit inverted
+
+The fabric credit crosses a south slice and then a north slice, and the
+mutant inverts it in both, so the two inversions cancel at the top's pins.
+Only the wire between the slices differs, which the bench cannot see from
+the pins, so no test was added.
+
 Before the RTL patch existed we checked the bench against a throwaway
 change of our own in a scratch copy (never committed) and against four
 faults in it. Each was caught by ``late_change`` and by the patched
@@ -126,8 +143,6 @@ faults in it. Each was caught by ``late_change`` and by the patched
 Not checked
 -----------
 
-- The slice-level bench, mutants and coverage (``make bench-slice`` on the
-  ECO copy) were not run.
 - Gate-level simulation of the ECO netlists was not run.
 - The committed ECO configuration of the other engineer was not used.
 - Of the model's known-bad variants only the three new late ones were run
