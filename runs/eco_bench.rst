@@ -58,6 +58,9 @@ names the macro models only, from the root of a copied tree.
      - ``--only design,bench``
      - design and bench PASS, 12 runs, 44 s
    * - same
+     - the sign-off build, runs ``late_change`` and ``drop_retry`` alone
+     - both BENCH PASS (3,693 and 6,464 cycles)
+   * - same
      - ``--only bench,mutants,coverage -j 4`` at the top
      - all PASS, see below
    * - same
