@@ -263,10 +263,12 @@ include flow/top.mk
 include flow/flat.mk
 include tests/simulation.mk
 include tests/targets/targets.mk
+include flow/eco.mk
 
 # SIGN-OFF
 # Every level is built from its RTL to GDS and judged by the sign-off command, one whole run at a time, and
-# then by the project's own checks. All of them run even after a failure, and the target fails at the end.
+# then by the project's own checks, and the late change's ECO after them. All of them run even after a
+# failure, and the target fails at the end.
 SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = scan-sim four-state flat-timing targets
@@ -285,6 +287,7 @@ signoff: signoff-layouts
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # MODEL

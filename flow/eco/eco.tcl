@@ -1,0 +1,353 @@
+source flow/kit.tcl
+set build $::env(BUILD_DIR)
+set sdc constraints/wqs_slice.sdc
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+file mkdir $build/reports
+
+# DESIGN
+# The frozen routed slice, with the corners and constraints of its route stage.
+define_corners slow fast
+read_db $::env(FROZEN_DB)
+foreach lib $kit_lib_files {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+foreach master {fakeram_256x64 fakeregfile_128x64} {
+    read_liberty -corner slow [macro_lib_file $master]
+    read_liberty -corner fast [macro_lib_file $master]
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $kit_dont_use
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set channel [open $::env(ECO_PATCH)]
+set patch [dict create cell {} net {} connection {} endpoint {}]
+foreach line [split [read $channel] "\n"] {
+    if {$line ne ""} {
+        dict lappend patch [lindex $line 0] [lrange $line 1 end]
+    }
+}
+close $channel
+
+proc sequential {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]}]
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Nets whose pins change lose their wires and are routed again.
+set touched_nets [dict create]
+proc touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::touched_nets [$net getName] 1
+    }
+}
+
+# OLD CONES
+# Every gate behind a changed register input, up to registers, macros and ports. Of these, the sweep below
+# removes the gates that nothing drives any more.
+set old_cone [dict create]
+set endpoints {}
+foreach endpoint [dict get $patch endpoint] {
+    lassign $endpoint name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name"
+    }
+    set iterm [$inst findITerm $pin]
+    lappend endpoints [list $iterm [lrange $endpoint 2 end]]
+    set stack [list [$iterm getNet]]
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver [driver_inst $net]
+        if {$driver eq "NULL" || [sequential $driver] || [dict exists $old_cone [$driver getName]]} {
+            continue
+        }
+        dict set old_cone [$driver getName] 1
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} {
+                lappend stack [$input getNet]
+            }
+        }
+    }
+}
+puts "eco: [llength $endpoints] register inputs change, [dict size $old_cone] gates behind them"
+
+# LOCK
+# Fillers go, every other cell is locked, and only the new cells move in the legalization.
+remove_fillers
+set status [dict create]
+foreach inst [$block getInsts] {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+global_route -start_incremental
+
+# NEW CELLS
+set new_names {}
+foreach cell [dict get $patch cell] {
+    lassign $cell name master_name
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    odb::dbInst_create $block $master $name
+    lappend new_names $name
+}
+foreach net [dict get $patch net] {
+    odb::dbNet_create $block [lindex $net 0]
+}
+
+# A source is a net of the patch, an input port or an output pin of a register or macro.
+proc source_net {source} {
+    set block [ord::get_db_block]
+    lassign $source kind name pin
+    if {$kind eq "net"} {
+        set net [$block findNet $name]
+    } elseif {$kind eq "port"} {
+        set net [[$block findBTerm $name] getNet]
+    } elseif {$kind eq "pin"} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: no instance $name"
+        }
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "eco_net_${name}_$pin"]
+            $iterm connect $net
+        }
+    } else {
+        error "eco: no rule for the source $source"
+    }
+    if {$net eq "NULL"} {
+        error "eco: no net for $source"
+    }
+    touch $net
+    return $net
+}
+
+foreach connection [dict get $patch connection] {
+    lassign $connection name pin
+    [[$block findInst $name] findITerm $pin] connect [source_net [lrange $connection 2 end]]
+}
+
+# REGISTER INPUTS
+foreach endpoint $endpoints {
+    lassign $endpoint iterm source
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [source_net $source]
+}
+
+# SWEEP
+# A gate of the old cones whose outputs drive nothing is removed, until none is left.
+set removed {}
+set sweeping 1
+while {$sweeping} {
+    set sweeping 0
+    foreach name [dict keys $old_cone] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                set used 1
+            }
+        }
+        if {$used} {
+            continue
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                touch [$iterm getNet]
+                lappend nets [$iterm getNet]
+            }
+        }
+        lappend removed [list $name [[$inst getMaster] getName]]
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                dict unset ::touched_nets [$net getName]
+                odb::dbNet_destroy $net
+            }
+        }
+        set sweeping 1
+    }
+}
+puts "eco: [llength $new_names] cells added, [llength $removed] cells removed"
+set new_insts {}
+set new_set [dict create]
+foreach name $new_names {
+    lappend new_insts [$block findInst $name]
+    dict set new_set $name 1
+}
+
+# PLACEMENT
+# Each new cell starts at the mean of the cells that it connects, new ones once placed, and is legalized
+# into the free sites nearest to it.
+set placed [dict create]
+for {set pass 0} {$pass < 20} {incr pass} {
+    set open 0
+    foreach inst $new_insts {
+        if {[dict exists $placed [$inst getName]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} {
+                    continue
+                }
+                if {[$neighbour isPlaced] && (![dict exists $new_set [$neighbour getName]]
+                        || [dict exists $placed [$neighbour getName]])} {
+                    lassign [$neighbour getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+        }
+        if {[llength $xs] == 0} {
+            incr open
+            continue
+        }
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set placed [$inst getName] 1
+    }
+    if {$open == 0} {
+        break
+    }
+}
+if {[dict size $placed] != [llength $new_insts]} {
+    error "eco: [expr {[llength $new_insts] - [dict size $placed]}] new cells have no placed neighbour"
+}
+
+# The new cells are spread by the global placer around the locked ones, from the start above, so that they
+# do not crowd the flow unit's routing.
+global_placement -skip_initial_place -routability_driven -density $::env(ECO_DENSITY)
+detailed_placement
+
+# TIMING
+# Repair runs only when the changed paths miss, and then may touch only the new cells and their nets.
+estimate_parasitics -placement
+set setup [worst_slack -max -scene slow]
+set hold [worst_slack -min -scene fast]
+puts [format "eco: placed setup %.1f hold %.1f" $setup $hold]
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
+    > $build/reports/eco_place_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $build/reports/eco_place_hold.rpt
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+if {$setup < 0 || $hold < 0} {
+    foreach inst [$block getInsts] {
+        if {![dict exists $new_set [$inst getName]] && ![$inst isBlock]} {
+            set_dont_touch [$inst getName]
+        }
+    }
+    repair_timing -setup_margin 0 -hold_margin 10
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && ![$inst isBlock]} {
+            unset_dont_touch [$inst getName]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                touch [$iterm getNet]
+            }
+        }
+    }
+    detailed_placement
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_set [$inst getName]] || ![dict exists $before [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
+    }
+}
+
+# UNLOCK
+foreach inst [$block getInsts] {
+    if {[dict exists $status [$inst getName]]} {
+        $inst setPlacementStatus [dict get $status [$inst getName]]
+    }
+}
+
+# ROUTING
+set rerouted 0
+foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+puts "eco: $rerouted nets rerouted"
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    puts [format "eco: global %s setup %.1f tns %.1f hold %.1f tns %.1f" $corner \
+        [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+        [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+}
+detailed_route -output_drc $build/reports/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+
+# FILL
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# FINAL LAYOUT
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/6_final.v
+set channel [open $build/eco_cells.txt w]
+foreach inst [$block getInsts] {
+    set new [expr {[dict exists $new_set [$inst getName]] || ![dict exists $status [$inst getName]]}]
+    if {$new && ![string match FILLER* [[$inst getMaster] getName]]} {
+        puts $channel "added [$inst getName] [[$inst getMaster] getName]"
+    }
+}
+foreach item $removed {
+    puts $channel "removed [join $item]"
+}
+close $channel
