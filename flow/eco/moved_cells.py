@@ -100,7 +100,7 @@ def main():
             text = file.read()
         lines = text.split("\n")
         for index, line in enumerate(lines):
-            match = re.match(r"^- (\S+) \S+ .*\+ PLACED \( (-?\d+) (-?\d+) \)", line)
+            match = re.match(r"^\s*- (\S+) \S+ .*\+ PLACED \( (-?\d+) (-?\d+) \)", line)
             if match and match.group(1) in shifted:
                 x = int(match.group(2))
                 lines[index] = line.replace(f"( {x} {match.group(3)} )", f"( {x + 54} {match.group(3)} )", 1)
