@@ -131,7 +131,12 @@ $(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/stamps/gds
 	  -rd out=$@ -r flow/merge_gds.py > $(ECO_TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/logs/gds.log; exit 1; }
 	@grep '^merge_gds: ' $(ECO_TOP_DIR)/logs/gds.log
 
-eco-top: $(ECO_TOP_DIR)/6_final.gds
+# The top's final DEF is the frozen one, copied, so that its frozen check compares two files.
+$(ECO_TOP_DIR)/6_final.def: $(TOP_DIR)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco-top: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.def
 
 # MOVED CELLS
 # At most 3% of the cell instances outside the change's cone may move. The check must also fail on a copy of

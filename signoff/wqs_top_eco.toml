@@ -7,7 +7,7 @@ slice_views = "build/wqs_slice_eco/views"     # the ECO slice's views
 
 [files]
 synth = "build/wqs_top/1_synth/wqs_top.v"
-def = "build/wqs_top/6_final.def"                # the top's routing is not touched by the ECO
+def = "build/wqs_top_eco/6_final.def"            # a copy of the frozen top's DEF, which the ECO does not touch
 gds = "build/wqs_top_eco/6_final.gds"            # the top's layout with the ECO slice's merged in
 
 [frozen]
