@@ -40,3 +40,4 @@ top_route_8,wqs_top,extraction on slice_route_5 (fabric output budget open),+36.
 top_route_9,wqs_top,sign-off (PASS; fabric port nets held out of repair),+41.5,0,+8.7,0 congested gcells,"0 router, 0 deck","6,338.5 um2",wqs_top_route_2.rst
 flat_timing_2,flat,flat timing on slice_route_5 and top_route_9 (every budget closed),+29.4,0,+6.7,-,-,-,flat_timing_2.rst
 make_signoff_1,both,make signoff from a clean checkout (PASS at both levels; own checks pass),+49.2 (top),0,+8.6 (top),0 congested gcells,"0 router, 0 deck",-,make_signoff_1.rst
+slice_eco_1,wqs_slice,ECO on the routed slice (late change),+33.2,0,+5.7,143 (incremental),0 router,-,wqs_slice_eco_1.rst
