@@ -264,6 +264,7 @@ include flow/flat.mk
 include flow/handoff.mk
 include tests/simulation.mk
 include tests/targets/targets.mk
+include flow/eco.mk
 
 # HOLD BUFFERS
 # The hold buffers of each level's final layout, by what they drive and by what their strings end on.
@@ -277,7 +278,8 @@ hold-buffers: $(SLICE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 
 # SIGN-OFF
 # Every level is built from its RTL to GDS and judged by the sign-off command, one whole run at a time, and
-# then by the project's own checks. All of them run even after a failure, and the target fails at the end.
+# then by the project's own checks, and the late change's ECO after them. All of them run even after a
+# failure, and the target fails at the end.
 SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = scan-sim four-state flat-timing targets
@@ -296,6 +298,7 @@ signoff: signoff-layouts
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # MODEL
