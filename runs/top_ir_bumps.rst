@@ -2,10 +2,12 @@ Top static drop fed at bump sites
 =================================
 
 We fed the top's grid from a bump array over the die instead of along every
-M9 strap. At a rail pitch of 50 um the drop is 3.05% on VDD and 3.11% on VSS,
-against the top's share of 2%, so the sources are not in the sign-off
-configuration yet. Added to the slice's 0.48% (slice_signoff_4), the rails
-reach 3.53% and 3.59% against the 3% limit.
+M9 strap. At a rail pitch of 50 um the drop is 3.05% on VDD and 3.11% on VSS
+with the 1.6 um M9 straps. With the straps widened to 4 um it falls to 2.23%
+and 2.20%, which is still above the top's share of 2%. Neither the wider
+straps nor the sources are in the layout or the sign-off configuration yet.
+Added to the slice's own 0.66%, the rails reach 2.89% and 2.86% against the
+3% limit.
 
 Bump map
 --------
@@ -37,12 +39,23 @@ than twice the 1.6 W/mm2 of the notes.
 Runs
 ----
 
-All runs used the layout of the main build as rebuilt on 2026-12-23, with
-``signoff run --only power,ir`` on a scratch copy of
+The first runs used the layout of the main build as rebuilt on 2026-12-23,
+with ``signoff run --only power,ir`` on a scratch copy of
 ``signoff/wqs_top.toml`` whose sources the generator wrote, for example::
 
    python3 flow/top/bump_sources.py build/wqs_top/6_final.def --config scratch.toml
    signoff run scratch.toml --only power,ir --out build/ir_bumps_50 -j 4
+
+For top_ir_m9_4um we changed the M9 stripe in ``flow/top/grid.tcl`` to
+``-width 4.0 -spacing 1.4`` at the same 10.8 um pitch and offset, and rebuilt
+the top from the grid stage to extraction and GDS on the final slice of the
+main build. The sources were written into ``signoff/wqs_top.toml`` itself and
+the run was ``signoff run signoff/wqs_top.toml --only power,ir,grid,routing
+-j 4``. Both changes were reverted after the run. The grid and routing
+checks passed (7 of 7 and 6 of 6 items), and the router reported no
+violation. After extraction, mode func had a setup slack of +51.3 ps and a
+hold slack of +29.3 ps at the slow corner, and a hold slack of +10.0 ps at
+the fast corner, against +51.9, +29.3 and +9.9 ps in the main build.
 
 Power was 294.3 mW in each run, with each slice at the 61.35 mW of its own
 run.
@@ -71,49 +84,79 @@ run.
      - 35 um a rail (72 VDD and 55 VSS bumps)
      - 2.25%
      - 2.38%
+   * - top_ir_m9_4um
+     - 32 bumps a rail, 50 um, M9 straps 4 um
+     - 2.23%
+     - 2.20%
 
-The worst spots of top_ir_bumps_50, from ``ir/VDD.voltage.csv`` and
-``ir/VSS.voltage.csv``:
+The worst spots of top_ir_bumps_50 and top_ir_m9_4um, from
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``:
 
 .. code-block:: text
 
+   1.6 um M9
    drop/VDD: 3.0533 % (at most 2), 21.4 mV at u_slice1 (324.288, 144.72)
    drop/VSS: 3.1123 % (at most 2), 21.8 mV at u_inflight3.u_macro (211.108, 54.96)
 
+   4 um M9
+   drop/VDD: 2.2251 % (at most 2), 15.6 mV at output4207 (400.815, 0.54)
+   drop/VSS: 2.2004 % (at most 2), 15.4 mV at output4345 (12.501, 0.81)
+
+The table gives the worst drop of each load in the three feeds. The straps
+column is top_ir_straps, fed along every 1.6 um M9 strap.
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 14 14 16
+   :widths: 30 18 12 14 14 12
 
    * - Load
      - Position (um)
      - Straps
-     - Bumps, 50 um
+     - Bumps, 1.6 um M9
+     - Bumps, 4 um M9
      - Nearest bump
    * - ``u_slice1``, VDD
      - 324.3, 144.7
      - 1.18%
      - 3.05%
+     - 1.87%
      - 14.7 um
    * - ``u_slice0``, VDD
      - 89.6, 144.7
      - 1.18%
      - 2.90%
+     - 1.87%
      - 24.3 um
    * - south-east band row, VDD
      - 401.0, 0.5
      - 1.68%
      - 2.66%
+     - 2.23%
      - 32.4 um
+   * - ``u_inflight0.u_macro``, VDD
+     - 202.5, 152.2
+     - 0.89%
+     - 2.32%
+     - 2.21%
+     - 18.4 um
    * - ``u_inflight3.u_macro``, VSS
      - 211.1, 55.0
      - 1.15%
      - 3.11%
+     - 2.16%
      - 27.0 um
    * - ``u_slice2``, VSS
      - 89.4, 47.5
      - 1.19%
      - 2.79%
+     - 1.99%
      - 14.9 um
+   * - south-west band row, VSS
+     - 12.7, 0.8
+     - 1.26%
+     - 2.57%
+     - 2.20%
+     - 45.8 um
 
 The analysis gives each slice as one load at its centre, carrying its 61 mW,
 and each in-flight macro as one load of 8 mW.
@@ -135,28 +178,45 @@ on VSS.
 The worst spot with straps, the band rows at the south edge (1.68% on VDD),
 is below M9 and no bump map can lower it.
 
+With 4 um M9 straps the slices fall to 1.6 to 2.0%, and the worst spots move
+to the south band rows at the far corners of each rail's array (the last VDD
+column is 44.6 um from the east edge, the first VSS column 44.6 um from the
+west edge) and to the in-flight macros. M9 runs north to south, so the 30 to
+45 um from the nearest bump column to those corners is carried on M8, which
+the wider M9 does not help. The average drop fell from 5.6 to 4.3 mV on VDD
+and from 6.3 to 3.9 mV on VSS.
+
 Fix
 ---
 
-No bump map over the present grid fits 2%. The M9 share grows roughly with
-the square of the rail pitch, and 35 um a rail still read 2.25% and 2.38%,
-while the straps alone leave 0.3 to 0.8 points for M9 at the worst spots.
-What would fix it, none of it tried here:
+No bump map over the 1.6 um grid fits 2%. The M9 share grows roughly with
+the square of the rail pitch, and 35 um a rail still read 2.25% and 2.38%.
+Straps of 4 um, which the technology LEF allows (M9 has no maximum width,
+and wide M9 needs 1.0 um of spacing where 1.4 um is left), bring both rails
+within 0.23 points of the share but not under it.
 
-- Wider M9 straps at the same 10.8 um pitch (for example 4 um instead of
-  1.6 um, which still leaves 1.4 um of spacing) cut the M9 resistance a rail
-  by 2.5 times.
-- Bumps at 35 to 40 um a rail, together with the wider straps.
-- A stronger path below M9 at the band rows of the south edge and at the
-  in-flight macros, for example M8 straps at half the pitch there. M8
-  cannot be wider than 0.62 um, because of the M6 and M7 pads of its
-  stacked vias.
+M8 straps at half the pitch (2.16 um) were not tried. With 0.62 um straps
+that leaves 0.46 um between VDD and VSS, below the 0.5 um that M8 needs at
+that width, and narrower straps would change the stacked vias whose whole
+cuts the present pitch and offset were chosen for. What could still fix it,
+none of it tried here:
+
+- An array offset or an extra column and row at the die edge, so that each
+  rail has bumps within about 25 um of every corner.
+- Bumps at 40 um a rail, together with the 4 um straps.
+- M8 straps at half the pitch in the south band and over the in-flight
+  macros only, with a width that keeps 0.5 um of spacing.
 
 The layout was not changed, and ``signoff/wqs_top.toml`` still has no
 sources.
 
 Not checked
 -----------
+
+- The drc, gds and lvs checks and the rest of the sign-off were not run on
+  the 4 um straps.
+- With 4 um straps, the generator kept only straps whose whole width lies
+  under a pad, so each rail had 144 feed points instead of 176 and 160.
 
 - The 35 um map has an odd number of sites in both directions, so VSS got
   17 fewer bumps than VDD. It served only to see how the drop follows the
