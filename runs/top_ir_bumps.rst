@@ -51,7 +51,9 @@ For top_ir_m9_4um we changed the M9 stripe in ``flow/top/grid.tcl`` to
 the top from the grid stage to extraction and GDS on the final slice of the
 main build. The sources were written into ``signoff/wqs_top.toml`` itself and
 the run was ``signoff run signoff/wqs_top.toml --only power,ir,grid,routing
--j 4``. Both changes were reverted after the run. The grid and routing
+-j 4``. Both changes were reverted after the run. top_ir_m9_4um_40 ran
+``--only power,ir`` on a scratch copy with ``--pitch 40`` on the same
+layout. The grid and routing
 checks passed (7 of 7 and 6 of 6 items), and the router reported no
 violation. After extraction, mode func had a setup slack of +51.3 ps and a
 hold slack of +29.3 ps at the slow corner, and a hold slack of +10.0 ps at
@@ -88,6 +90,10 @@ run.
      - 32 bumps a rail, 50 um, M9 straps 4 um
      - 2.23%
      - 2.20%
+   * - top_ir_m9_4um_40
+     - 40 um a rail (50 VDD and 40 VSS bumps), M9 straps 4 um
+     - 2.15%
+     - 1.96%
 
 The worst spots of top_ir_bumps_50 and top_ir_m9_4um, from
 ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``:
@@ -199,11 +205,13 @@ M8 straps at half the pitch (2.16 um) were not tried. With 0.62 um straps
 that leaves 0.46 um between VDD and VSS, below the 0.5 um that M8 needs at
 that width, and narrower straps would change the stacked vias whose whole
 cuts the present pitch and offset were chosen for. What could still fix it,
-none of it tried here:
+only the second tried here:
 
 - An array offset or an extra column and row at the die edge, so that each
   rail has bumps within about 25 um of every corner.
-- Bumps at 40 um a rail, together with the 4 um straps.
+- Bumps at 40 um a rail, together with the 4 um straps, bring VSS under 2%
+  (1.96%). VDD stays at 2.15% in the same band row at (400.8, 0.5), because
+  the last VDD column is still 37 um from the east edge.
 - M8 straps at half the pitch in the south band and over the in-flight
   macros only, with a width that keeps 0.5 um of spacing.
 
