@@ -140,6 +140,10 @@ $(SLICE_VIEWS)/wqs_slice_%.lib: $(SLICE_DIR)/stamps/views
 	$(LAYOUT) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/views_$*.log; exit 1; }
 
 $(SLICE_VIEWS)/wqs_slice.lef: $(SLICE_VIEWS)/wqs_slice_slow.lib
+# Each view's session also writes the mean clock arrival of the slice's registers, which the top balances to.
+$(SLICE_VIEWS)/wqs_slice_slow_clock.txt $(SLICE_VIEWS)/wqs_slice_typical_clock.txt $(SLICE_VIEWS)/wqs_slice_fast_clock.txt: \
+  $(SLICE_VIEWS)/wqs_slice_%_clock.txt: $(SLICE_VIEWS)/wqs_slice_%.lib
+	@test -f $@ || { echo "$@ was not written by the views"; exit 1; }
 
 synth-slice: $(SLICE_NETLIST)
 floorplan-slice: $(SLICE_DIR)/2_floorplan.odb

@@ -46,7 +46,7 @@ $(TOP_DIR)/reports/place_setup.rpt: $(TOP_DIR)/3_2_detail_place.odb flow/top/rep
 	@grep -E "^(setup|worst slack|tns|spine utilization)" $(TOP_DIR)/logs/report_place.log
 
 # The tree and the router time with the slice's slow and fast views.
-TOP_CORNER_VIEWS = $(TOP_VIEWS) $(SLICE_VIEWS)/wqs_slice_fast.lib
+TOP_CORNER_VIEWS = $(TOP_VIEWS) $(SLICE_VIEWS)/wqs_slice_fast.lib $(SLICE_VIEWS)/wqs_slice_slow_clock.txt
 
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/3_2_detail_place.odb $(TOP_CORNER_VIEWS) FORCE
 	$(call stamp,$(TOP_DIR)/3_2_detail_place.odb $(TOP_SDC) $(TOP_CORNER_VIEWS) flow/top/cts.tcl flow/kit.tcl flow/scan.tcl tools/tools.mk,$(CTS_ARGS))

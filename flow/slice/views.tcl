@@ -32,6 +32,13 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
+# REGISTER CLOCK
+# The timing view gives the earliest and the latest register's clock, and the budgets count from their mean,
+# so the top reads the mean from here when it balances the slices.
+set channel [open $views/wqs_slice_${corner}_clock.txt w]
+puts $channel [format "%.1f" [mean_clock_arrival clk]]
+close $channel
+
 # VIEWS
 write_timing_model -library_name wqs_slice_$corner -cell_name wqs_slice $views/wqs_slice_$corner.lib
 if {$corner eq "slow"} {

@@ -194,6 +194,39 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# SLICE CLOCK BALANCE
+# The tree balances a slice by the latest register of its timing view, but the slice's budgets count from the
+# mean of its registers, about 40 ps earlier at SS, which left the fabric inputs 12 ps over their budget in flat
+# timing. Each slice clock pin is therefore delayed by buffers until the mean of its registers lies within half
+# a buffer of the mean of the top's registers at SS.
+set channel [open $slice_views/wqs_slice_slow_clock.txt]
+set slice_register_mean [string trim [read $channel]]
+close $channel
+set top_register_mean [mean_clock_arrival clk slow]
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set clock_pin [get_pins $slice/clk]
+    set step 0.0
+    for {set count 0} {$count < 8} {incr count} {
+        set arrival [get_property $clock_pin arrival_max_rise]
+        set gap [expr {$top_register_mean - $arrival - $slice_register_mean}]
+        if {$gap < $step / 2 || ($count == 0 && $gap < 10)} {
+            break
+        }
+        set pin_box [[[$block findInst $slice] findITerm clk] getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDefUnits]}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / [$block getDefUnits]}]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin -location [list $x $y] \
+            -buffer_name ${slice}_clock_delay -net_name ${slice}_clock_delay
+        estimate_parasitics -placement
+        set step [expr {[get_property $clock_pin arrival_max_rise] - $arrival}]
+    }
+    puts [format "cts: %s clock delayed by %d buffers, registers %.1f from the top's mean at SS" $slice $count \
+        [expr {[get_property $clock_pin arrival_max_rise] + $slice_register_mean - $top_register_mean}]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # SCAN CHAINS BY CLOCK LEAF
 # The chains were stitched by place before there was a tree. Hops between leaves then met hold mostly by luck of
 # the arrivals, and the margin that repair keeps turned about a fifth of them into hold buffers. They are
