@@ -83,5 +83,15 @@ $(FLAT_BUDGETS): $(FLAT_DIR)/sessions/flat_func_slow.tsv $(FLAT_DIR)/sessions/fl
 	test $$(wc -l < $@.new) -eq 10
 	mv $@.new $@
 
+# Slack alone never fails a session, but the target fails when a slice budget is open in any placed context.
 flat-timing: $(FLAT_DIR)/summary.txt $(FLAT_BUDGETS)
 	@cat $(FLAT_DIR)/summary.txt
+	@grep -q 'SLICE BUDGETS' $(FLAT_DIR)/summary.txt || { echo "flat timing: no budget table"; exit 1; }
+	@if grep -E '[[:space:]]open$$' $(FLAT_DIR)/summary.txt; then echo "flat timing: a slice budget is open"; exit 1; fi
+	@echo "flat timing: every slice budget is closed in all four instances"
+
+# After the ECO the same sessions run on the ECO slice in the frozen top, into a folder of their own.
+.PHONY: flat-timing-eco
+flat-timing-eco: eco-extract eco-views
+	$(MAKE) flat-timing FLAT_DIR=$(BUILD)/flat_eco SLICE_DIR=$(ECO_DIR) SLICE_VIEWS=$(ECO_VIEWS) \
+	  FLAT_BUDGETS=$(BUILD)/flat_eco/wqs_slice_budgets.csv
