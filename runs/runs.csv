@@ -45,3 +45,11 @@ scan_hold_top,wqs_top,timing sign-off on scan_hold_slice (chains restitched by c
 scan_hold_flat,flat,flat timing on scan_hold_slice and scan_hold_top,+51.9,0,+9.9,-,-,-,scan_hold.rst
 handoff_1,both,hand-off files of slice_route_5 and top_route_9 (checks pass),-,-,-,-,-,-,handoff_1.rst
 slice_eco_1,wqs_slice,ECO on the routed slice (late change),+33.2,0,+5.7,143 (incremental),0 router,-,wqs_slice_eco_1.rst
+slice_signoff_6,wqs_slice,whole sign-off on the restitched slice (PASS; IR fed at the top's vias 0.66%),+84.5,0,+8.7,0 congested gcells,"0 router, 0 deck","4,169.8 um2, 29,817 cells",scan_hold.rst
+top_signoff_6,wqs_top,whole sign-off on the restitched top before the clock balance (PASS),+63.8,0,+10.2,0 congested gcells,"0 router, 0 deck","6,115.7 um2",scan_hold.rst
+flat_timing_6,flat,flat timing on slice_signoff_6 and top_signoff_6 (fabric input budgets open),+51.9,0,+9.9,-,-,-,flat_timing_3.rst
+top_route_10,wqs_top,route with each slice's clock balanced to the top's mean (two buffers a slice),+29.8,0,+10.2,0 congested gcells,0 router,"6,038.6 um2, 34,589 cells, 3,016 hold buffers",flat_timing_3.rst
+top_signoff_7,wqs_top,whole sign-off on top_route_10 (PASS),+37.1,0,+9.5,0 congested gcells,"0 router, 0 deck","6,038.6 um2",flat_timing_3.rst
+flat_timing_7,flat,flat timing on slice_signoff_6 and top_route_10 (every budget closed),+29.8,0,+10.2,-,-,-,flat_timing_3.rst
+slice_eco_2,wqs_slice,ECO on the slice of slice_signoff_6 (0.00% moved outside the cone),+31.2,0,+8.1,0 congested gcells,0 router,-,wqs_slice_eco_2.rst
+flat_eco_1,flat,flat timing on slice_eco_2 in top_route_10 (every budget closed),+29.8,0,+7.5,-,-,-,flat_timing_3.rst

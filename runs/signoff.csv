@@ -3,31 +3,31 @@ wqs_slice,bench_dequeue_latency_cycles,9
 wqs_slice,bench_hot_queue_ops_per_cycle,1
 wqs_slice,bench_ops_per_cycle,4
 wqs_slice,bench_uniform_ops_per_cycle,3.28
-wqs_slice,cell_area_um2,4282.61
+wqs_slice,cell_area_um2,4169.82
 wqs_slice,core_area_um2,14156.4
 wqs_slice,die_area_um2,14706
 wqs_slice,excepted_endpoints,0
 wqs_slice,exceptions,1
-wqs_slice,hold_slack_ns,0.006179
+wqs_slice,hold_slack_ns,0.008678
 wqs_slice,period_ns,1.111
-wqs_slice,power_mw,61.3115
-wqs_slice,setup_slack_ns,0.049899
+wqs_slice,power_mw,61.3531
+wqs_slice,setup_slack_ns,0.084451
 wqs_slice,synth_cells,25058
 wqs_slice,timed_endpoints,21940
-wqs_slice,wire_length_um,227125
+wqs_slice,wire_length_um,225206
 wqs_top,bench_dequeue_latency_cycles,9
 wqs_top,bench_hot_queue_ops_per_cycle,1
 wqs_top,bench_ops_per_cycle,4
 wqs_top,bench_uniform_ops_per_cycle,3.28
-wqs_top,cell_area_um2,6338.54
+wqs_top,cell_area_um2,6038.57
 wqs_top,core_area_um2,78756.5
 wqs_top,die_area_um2,79642.7
 wqs_top,excepted_endpoints,0
 wqs_top,exceptions,1
-wqs_top,hold_slack_ns,0.008657
+wqs_top,hold_slack_ns,0.009484
 wqs_top,period_ns,1.111
-wqs_top,power_mw,293.765
-wqs_top,setup_slack_ns,0.041534
+wqs_top,power_mw,294.123
+wqs_top,setup_slack_ns,0.0371
 wqs_top,synth_cells,26300
 wqs_top,timed_endpoints,41404
-wqs_top,wire_length_um,347579
+wqs_top,wire_length_um,352749
