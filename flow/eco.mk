@@ -131,12 +131,13 @@ $(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/stamps/gds
 	  -rd out=$@ -r flow/merge_gds.py > $(ECO_TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/logs/gds.log; exit 1; }
 	@grep '^merge_gds: ' $(ECO_TOP_DIR)/logs/gds.log
 
-# The top's final DEF is the frozen one, copied, so that its frozen check compares two files.
-$(ECO_TOP_DIR)/6_final.def: $(TOP_DIR)/6_final.def
+# The top's database, DEF, netlist and SPEF are the frozen ones, copied, so that the ECO's folder holds the
+# whole level for its sign-off and its hand-off.
+$(ECO_TOP_DIR)/6_final.%: $(TOP_DIR)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-eco-top: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.def
+eco-top: $(ECO_TOP_DIR)/6_final.gds $(addprefix $(ECO_TOP_DIR)/6_final.,def v spef odb)
 
 # MOVED CELLS
 # At most 3% of the cell instances outside the change's cone may move. The check must also fail on a copy of
