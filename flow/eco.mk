@@ -170,10 +170,11 @@ signoff-slice-eco: eco-gds eco-extract eco-frozen eco-source
 signoff-top-eco: eco-top eco-views extract-top eco-source
 	signoff run $(TOP_ECO_SIGNOFF) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 
-# The slice first, since the top's run reads the slice's verdict, then the moved-cell target.
+# The slice first, since the top's run reads the slice's verdict, then the moved-cell target and flat timing.
 signoff-eco:
 	status=0; \
 	$(MAKE) signoff-slice-eco || status=1; \
 	$(MAKE) signoff-top-eco || status=1; \
 	$(MAKE) eco-moved || status=1; \
+	$(MAKE) flat-timing-eco || status=1; \
 	exit $$status
