@@ -5,8 +5,13 @@ Coonoor-WQS reaches the chip as one hardened block, ``wqs_top``, which holds
 four placed copies of the hardened slice, ``wqs_slice``. We hand over both
 levels, so the chip team can place the top whole and still read the slice's
 own views where the top's timing model hides them. The figures here come
-from the layouts that were signed off, slice_route_5 (slice_signoff_4) and
-top_route_9 (top_signoff_5), unless another run is named.
+from the layouts that were signed off, the slice of slice_signoff_6 and the
+top of top_route_10 (top_signoff_7), and from their hand-off files (run
+handoff_2), unless another run is named. In these layouts the scan chains
+are stitched again by clock leaf after the clock tree, each slice's clock
+pin is delayed at the top so that its registers are clocked with the top's,
+and the slice's IR drop is fed at the via stacks that the top places over
+it.
 
 What is handed over
 -------------------
@@ -69,14 +74,17 @@ and a reference register on every port delay, and, for the top, that its
 abstract has the die's size and exactly the netlist's ports. It then runs
 the same check on a copy whose slow model is the fast one, which must fail.
 The top's sign-off already checks the slice's abstract and timing views
-against its layout.
+against its layout. In run handoff_2 all four level folders passed the
+check, and the copy with the fast model in the slow model's place failed at
+each level, as it must.
 
 Pins
 ----
 
 The top's pins are on M5 and M7, and its supply pins on M9. The counts are
-those of the top's abstract (run handoff_1), and the positions are derived
-in Top floorplan, section "Pins".
+those of the top's abstract (run handoff_2), which has the same pins as
+before the restitch and the clock balance. The positions are derived in Top
+floorplan, section "Pins".
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +109,7 @@ in Top floorplan, section "Pins".
      - 43
      - south
      - M5
-     - middle of the spine, ``clk`` at x = 211.26 um
+     - middle of the spine, ``clk`` at x = 206.94 um
    * - ``fabric_n_*``
      - 260
      - north
@@ -120,8 +128,12 @@ in Top floorplan, section "Pins".
 
 Of the client ports, 608 request pins (valid and data bits 0 to 74 of each
 port) take M5, and the rest of the request data, both credits and the
-response take M7. The slice's pins, for a team that uses its views alone,
-are on its spine side (east in the master) and its north and south edges.
+response take M7. Besides the M9 straps, the abstract marks the ends of
+the top's M8 straps at the east and west edges of the die as supply pins
+(88 for ``VDD`` and 90 for ``VSS``). The slice's pins, for a team that uses
+its views alone, are on its spine side (east in the master) and its north
+and south edges. The slice's abstract is the same file before and after the
+ECO.
 
 .. list-table::
    :header-rows: 1
@@ -158,14 +170,23 @@ Clock
 ``clk`` is the only clock, 900 MHz in functional mode and 100 MHz in scan
 shift. It enters on M5 at the middle of the south edge, and one tree runs up
 the spine to the top's registers, the four in-flight memories and the four
-slice clock pins, balanced against each slice's insertion delay.
+slice clock pins.
+
+The slice's budgets count from the mean clock arrival at its registers, so
+the top's tree is balanced to that mean and not to the slice's latest
+register. Each slice's timing view carries the mean arrival of its
+registers, and after the tree is built the top delays each slice clock pin
+by BUFx4 buffers until that mean lies within half a buffer of the mean of
+the top's registers at SS. Every slice took two buffers. The derivation and
+the figures before the change are in Flat timing after the scan restitch,
+and the slices' clock balance, section "Fix".
 
 We measured the insertion delay on the routed top with one corner loaded a
-session (run handoff_1, the clock reports of ``make handoff``). The clock
+session (run handoff_2, the clock reports of ``make handoff``). The clock
 starts with an ideal edge at ``clk``, as in the timing models, and the
 derates are included. The chip's own driver and slew at the pin come on
-top. With ``set_driving_cell`` on ``clk``, as at sign-off, the top's mean at
-SS is 388.8 ps (run flat_timing_2).
+top. The slice clock pin arrivals include the two delay buffers of each
+slice.
 
 .. list-table::
    :header-rows: 1
@@ -176,29 +197,32 @@ SS is 388.8 ps (run flat_timing_2).
      - TT
      - FF
    * - top registers (9,151), mean
-     - 370.7
-     - 284.2
-     - 235.7
+     - 392.3
+     - 293.3
+     - 236.2
    * - top registers, earliest to latest
-     - 339.9 to 419.4
-     - 261.2 to 319.7
-     - 215.3 to 263.6
+     - 356.4 to 440.8
+     - 266.0 to 326.1
+     - 213.2 to 260.4
    * - in-flight memories (8), mean
-     - 389.8
-     - 297.4
-     - 245.4
+     - 408.3
+     - 304.1
+     - 244.1
    * - slice clock pins, mean of each
-     - 74.4 to 78.5
-     - 58.8 to 62.2
-     - 50.3 to 53.6
+     - 137.8 to 139.9
+     - 104.2 to 107.4
+     - 84.3 to 87.9
    * - inside a slice, its registers (4,961) from its pin, mean
-     - 266.4
-     - 202.7
-     - 165.9
+     - 250.5
+     - 188.0
+     - 152.4
 
-In the flat timing of both levels the slices' registers are clocked 18.9 to
-25.0 ps before the top's mean at SS, and every scope of port registers is
-within 55.6 ps, 5% of the period (run flat_timing_2).
+With ``set_driving_cell`` on ``clk``, as at sign-off, the mean at the top's
+registers at SS is 419.6 ps, and the means of the four slices' registers are
+419.2 to 421.3 ps (run flat_timing_7). In the same run the port registers
+of every scope lie within 34.6 ps of the register nearest the scope's mean,
+against a limit of
+55.6 ps (5% of the period).
 
 Reset
 -----
@@ -244,11 +268,11 @@ M9 over the whole die, and the chip's grid joins the top's M9 straps.
      - M8 of the top
 
 Static IR drop is limited to 3% per rail, of which the top takes 2% and
-each slice 1%. No bump map was given to the IR analysis, so it fed each
-net over the whole length of every M9 strap of the top, and the slice over
-its M5 pins. A chip grid that feeds the top at discrete bumps will see more
-drop than the figures below, so the bump pitch over the block must be
-checked against the 2% share.
+each slice 1%. At sign-off the top is fed along the whole length of every
+M9 strap, since no bump map has been given. Each slice is fed at the 1,197
+via stacks a rail that the top places over its M5 pins, so the drop along M5
+between two rows of vias is counted (Slice IR drop fed at the top's via
+stacks, section "Feed points").
 
 .. list-table::
    :header-rows: 1
@@ -259,20 +283,40 @@ checked against the 2% share.
      - Slice
      - Run
    * - VDD
-     - 1.53%
-     - 0.48%
-     - top_signoff_5, slice_signoff_4
+     - 1.68%
+     - 0.66%
+     - top_signoff_7, slice_signoff_6
+   * - VSS
+     - 1.26%
+     - 0.65%
+     - top_signoff_7, slice_signoff_6
    * - VDD, both levels added
-     - 2.02%
+     - 2.34%
      -
-     - top_signoff_5
+     - top_signoff_7, slice_signoff_6
    * - VSS, both levels added
-     - 1.69%
+     - 1.90%
      -
-     - top_signoff_5
+     - top_signoff_7, slice_signoff_6
 
-Power at the workload is 293.8 mW for the whole block (top_signoff_5) and
-61.3 mW for one slice (slice_signoff_4).
+The top's worst spots are the band rows at the south edge, below M9.
+
+Note that these figures hold only for a chip grid that joins every M9 strap
+of the top over its length. We fed the top's grid from a staggered bump
+array instead, with 32 bumps of 16 um a rail at 50 um, and the top's drop
+rose to 3.05% on VDD and 3.11% on VSS (run top_ir_bumps_50). That is over
+the top's 2% share, and with the slice's 0.66% over the 3% limit as well. No
+bump array that we tried over the present 1.6 um M9 straps meets the share
+(35 um a rail still gives 2.25% and 2.38%). With 4 um M9 straps and bumps
+at 40 um a rail, VSS falls to 1.96% but VDD stays at 2.15% (run
+top_ir_m9_4um_40), and neither change is in the layout (Top static drop fed
+at bump sites, section "Fix"). This is a known limit of the block
+as handed over. The chip team must either feed the top along its M9 straps
+or give us the bump map, so that the grid can be changed and checked against
+it.
+
+Power at the workload is 294.1 mW for the whole block (top_signoff_7) and
+61.35 mW for one slice (slice_signoff_6).
 
 Port budgets
 ------------
@@ -285,8 +329,10 @@ present the client inputs within 500 ps of the top's mean clock arrival
 and take the outputs with the same margin.
 
 Each slice has budgets of its own, derived in Slice outline and budgets,
-section "Port budgets". Measured in the four placed contexts, every group
-closes in both modes (run flat_timing_2, file ``wqs_slice_budgets.csv``).
+section "Port budgets". Measured at SS in the four placed contexts, every
+group closes in both modes (run flat_timing_7). The hand-off file
+``wqs_slice_budgets.csv`` gives each group's budgets and worst use in both
+modes, and ``_func.csv`` and ``_shift.csv`` give one mode each.
 
 .. list-table::
    :header-rows: 1
@@ -301,71 +347,128 @@ closes in both modes (run flat_timing_2, file ``wqs_slice_budgets.csv``).
    * - ``link_req_*``
      - input
      - 500
-     - 194.1 (``u_slice2``)
+     - 166.4 (``u_slice2``)
      - 1,000
-     - 194.1
+     - 166.4
    * - ``link_rsp_*``, ``link_ready``
      - output
      - 500
-     - 280.8 (``u_slice3``)
+     - 298.1 (``u_slice2``)
      - 1,000
-     - 280.8
+     - 298.1
    * - ``rst_n``
      - input
      - 500
-     - 115.1 (``u_slice2``)
+     - 104.9 (``u_slice3``)
      - 1,000
-     - 115.1
+     - 104.9
    * - ``fabric_n_*``, ``fabric_s_credit``
      - input
      - 620
-     - 605.9 (``u_slice0``)
+     - 588.0 (``u_slice1``)
      - 1,000
-     - 550.9
+     - 533.0
    * - ``fabric_s_*``, ``fabric_n_credit``
      - output
      - 620
-     - 576.6 (``u_slice3``)
+     - 596.6 (``u_slice3``)
      - 1,000
-     - 521.6
+     - 541.6
    * - ``scan_in*``
      - input
      - 750
-     - 652.4 (``u_slice1``)
+     - 625.1 (``u_slice0``)
      - 1,000
-     - 652.4
+     - 625.1
    * - ``scan_out*``
      - output
      - 750
-     - 672.2 (``u_slice0``)
+     - 716.0 (``u_slice0``)
      - 1,000
-     - 672.2
+     - 716.0
+
+The fabric groups have the least margin in functional mode, 32.0 ps on the
+inputs and 23.4 ps on the outputs. They move with any offset between the
+mean clock of the slices and that of the top, so a top whose tree is built
+again must be balanced again as described under Clock.
 
 ``scan_en`` is held in both modes and has no path to measure.
 
 Late change
 -----------
 
-The late change (the release-order check in ``slice_flow``) will be taken
-as an ECO on the slice, and the top is expected to need no change of its
-own, as Coonoor-WQS specification, section "Late change", explains. Its
-figures will be added here once it is done. The make targets below come
-with the ECO's own make include, and the procedure is the following:
+The late change (the release-order check in ``slice_flow``) is taken as an
+ECO on the frozen routed slice, and the top gets no change of its own, as
+Coonoor-WQS specification, section "Late change", explains. The frozen RTL,
+scripts and documents stay as they are, and the patches in ``eco/`` are
+applied to a copy of them in the build folder. The ECO's make include
+provides the targets below.
 
-- ``make eco-slice`` will build the changed slice into ``build/wqs_slice_eco``,
-  with the same file names as the frozen slice and its views.
-- ``make eco-top`` will place the frozen top on the changed slice's views into
-  ``build/wqs_top_eco``.
-- ``make signoff-slice-eco`` and ``make signoff-top-eco`` will sign off the two
-  levels.
-- Flat timing of the changed levels must show every slice budget closed
-  again, with its per-mode files in ``build/flat_eco``.
-- ``make handoff-eco`` then gathers both levels into
+- ``make eco-slice`` synthesizes the patched RTL, finds the register inputs
+  whose function changed, proves the cells that rebuild them against the new
+  netlist with the equivalence check, and places and routes that patch on
+  the frozen slice's routed database into ``build/wqs_slice_eco``. The file
+  names are those of the frozen slice.
+- ``make eco-moved`` fails when more than 3% of the cells outside the
+  change's cone have moved, and checks that it fails on a copy with those
+  cells shifted by one site.
+- ``make eco-top`` copies the frozen top's database, DEF, netlist and SPEF
+  into ``build/wqs_top_eco`` and assembles its GDS again with the ECO slice's
+  GDS in each instance.
+- ``make flat-timing-eco`` runs the flat timing sessions on the ECO slice in
+  the frozen top into ``build/flat_eco``, and fails on any open slice budget.
+- ``make signoff-slice-eco`` and then ``make signoff-top-eco`` sign off the
+  two levels. The top's run reads the slice's verdict, so the slice goes
+  first.
+- ``make handoff-eco`` gathers both levels into
   ``build/handoff/wqs_slice_eco`` and ``build/handoff/wqs_top_eco`` by the
   same rules and checks as above. The folders are set with
   ``SLICE_ECO_DIR``, ``TOP_ECO_DIR`` and ``FLAT_ECO_DIR``.
 
-Comparing the two manifests shows which files the change touched.
+The ECO on the slice of slice_signoff_6 and its flat timing gave the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Figure
+     - Result
+     - Run
+   * - setup at SS, hold at FF, slice
+     - +31.2 ps, +8.1 ps
+     - slice_eco_2
+   * - router violations, slice
+     - 0
+     - slice_eco_2
+   * - cells moved outside the cone
+     - 0.00%
+     - slice_eco_2
+   * - flat setup at SS, hold at FF
+     - +29.8 ps, +7.5 ps
+     - flat_eco_1
+   * - slice budgets in the four contexts
+     - all closed
+     - flat_eco_1
+
+The ECO slice has not passed its whole sign-off yet. Run
+slice_eco_signoff_1 failed equivalence (103 registers differ from the
+synthesized netlist, and 104 from the RTL), gate-level simulation (all twelve
+bench tests fail on the routed netlist, while the synthesized netlist passes
+them) and the slew limit (3 pins at SS on a patched net, the worst at
+0.54 ns against 0.32 ns). Power and IR could not run,
+because the workload fails on the same netlist. The cause is a fault in
+the patch, which is being fixed. The top has not been signed off on the ECO
+slice.
+
+Run handoff_2 also built both ECO folders, and both passed the hand-off
+check. They must not be used until both ECO sign-offs pass. In the top's
+folder only the GDS and the three timing models differ from the frozen
+top's, and its abstract, netlist, parasitics, constraints and clock reports
+are the same files. Note that the
+ECO slice's ``wqs_slice_budgets.csv`` is the committed file of flat_timing_7,
+while its ``_func.csv`` and ``_shift.csv`` come from the ECO's own flat
+timing. Comparing the two manifests shows which files the change touched.
 
 Estimates and limits
 --------------------
@@ -373,14 +476,17 @@ Estimates and limits
 - The memories have a typical Liberty view only. Their arcs carry a 10%
   derate at every corner, and each SRAM is taken as 3 mW at full access
   rate, so timing near the memories, power and IR drop are estimates.
-- The drc check of the top ran the kit's deck on 168 of the 840 windows
-  that it drew (top_signoff_5). The other windows were not checked.
+- The drc check ran the kit's deck on 168 of the top's 840 windows
+  (top_signoff_7) and on 36 of the slice's 162 (slice_signoff_6). The other
+  windows were not checked.
+- The top's static drop meets its share only when the top is fed along
+  every M9 strap, as explained under Power.
 - The memories are black boxes in both GDS files, drawn by their LEF pins.
   The chip team must merge their layouts.
 - The kit has one set of extraction rules, so the SPEF of every corner is
   the same extraction. Corner differences in the timing models come from
   the cells alone.
-- The hand-off set is built from the staged layouts. A whole rebuild from a
-  clean checkout gave a top that differs from global placement on (setup
-  +49.2 ps against +41.5 ps, run make_signoff_1), so a rebuilt top will not
-  match these hashes.
+- Clean builds of both levels repeated byte for byte at every stage at a
+  fixed thread count (Rebuilding the top from a clean checkout, section
+  "Builds"). We have not compared the manifests of a clean rebuild with
+  those of handoff_2.
