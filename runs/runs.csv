@@ -53,3 +53,4 @@ top_signoff_7,wqs_top,whole sign-off on top_route_10 (PASS),+37.1,0,+9.5,0 conge
 flat_timing_7,flat,flat timing on slice_signoff_6 and top_route_10 (every budget closed),+29.8,0,+10.2,-,-,-,flat_timing_3.rst
 slice_eco_2,wqs_slice,ECO on the slice of slice_signoff_6 (0.00% moved outside the cone),+31.2,0,+8.1,0 congested gcells,0 router,-,wqs_slice_eco_2.rst
 flat_eco_1,flat,flat timing on slice_eco_2 in top_route_10 (every budget closed),+29.8,0,+7.5,-,-,-,flat_timing_3.rst
+make_signoff_2,both,the frozen levels of make signoff from a clean checkout of 6f03531 (PASS at both levels; own checks pass; layouts identical to the staged build),+37.1 (top),0,+9.5 (top),0 congested gcells,"0 router, 0 deck",-,make_signoff_2.rst
