@@ -46,8 +46,9 @@ $(ECO_NETLIST): $(ECO_DIR)/stamps/synth
 eco-synth: $(ECO_NETLIST)
 
 # CONES
-# The register inputs whose function changed, and the cells that rebuild them from the new netlist, proved
-# against it by the equivalence check.
+# The register inputs whose function changed, and the cells that rebuild them from the new netlist. The patch
+# reuses nets of the routed netlist by their routed names, and the routed netlist with the patch applied is
+# proved against the new one by the equivalence check, register by register.
 ECO_LIBERTY = $(KIT_LIBERTY) $(call MACRO_LIBERTY,$(SLICE_MACROS))
 ECO_PATCH = $(ECO_DIR)/patch.txt
 
@@ -57,7 +58,7 @@ $(ECO_DIR)/stamps/cones: $(ECO_NETLIST) $(SLICE_NETLIST) $(SLICE_DIR)/6_final.v 
 $(ECO_PATCH): $(ECO_DIR)/stamps/cones
 	@mkdir -p $(ECO_DIR)/cones
 	$(PYTHON) flow/eco/cones.py --frozen $(SLICE_NETLIST) --changed $(ECO_NETLIST) --routed $(SLICE_DIR)/6_final.v \
-	  --work $(ECO_DIR)/cones --patch $@ --prove "$(call prove_netlists,wqs_slice,$(ECO_DIR)/cones/proof,$(ECO_LIBERTY))" \
+	  --work $(ECO_DIR)/cones --patch $@ --prove "$(call prove_netlists,wqs_slice,$(ECO_DIR)/cones/proof,$(ECO_LIBERTY),scan_en,scan_out)" \
 	  $(ECO_LIBERTY) > $(ECO_DIR)/logs/cones.log 2>&1 || { tail -20 $(ECO_DIR)/logs/cones.log; exit 1; }
 	@grep -v '^cones: changed' $(ECO_DIR)/logs/cones.log
 

@@ -251,7 +251,7 @@ def leaf(design, net):
 
 def build_patch(changed, touched, known, novel, rebuilt):
     """The cells and nets that rebuild the touched endpoints from the changed netlist. A cone ends at the
-    registers, macros and ports, whose pins the routed database shares by name, and at nets of the frozen
+    registers, macros and ports, whose pins the routed database shares by name, and at nets of the routed
     design that compute the same, unless their own cone holds a new function or a failed proof."""
     cells_added = []
     nets_added = {}
@@ -315,10 +315,10 @@ def build_patch(changed, touched, known, novel, rebuilt):
             "connections": connections}
 
 
-def write_patched(frozen, patch, path):
-    """The frozen netlist with the patch applied, for the proof against the changed netlist."""
+def write_patched(design, patch, path):
+    """The routed netlist with the patch applied, for the proof against the changed netlist."""
     widths = {}
-    for port in frozen.ports:
+    for port in design.ports:
         match = re.match(r"(.*)\[(\d+)\]$", port)
         base = match.group(1) if match else port
         widths[base] = max(widths.get(base, -1), int(match.group(2)) if match else -1)
@@ -339,11 +339,11 @@ def write_patched(frozen, patch, path):
             return name(connection["port"])
         instance, pin = connection["instance"], connection["pin"]
         match = re.match(r"(\w+)\[(\d+)\]$", pin)
-        bits = frozen.instances[instance][1][match.group(1) if match else pin]
+        bits = design.instances[instance][1][match.group(1) if match else pin]
         return name(bits[len(bits) - 1 - int(match.group(2))] if match else bits[0])
 
-    pins = {name_: dict(pins_) for name_, (_, pins_) in frozen.instances.items()}
-    masters = {name_: master for name_, (master, _) in frozen.instances.items()}
+    pins = {name_: dict(pins_) for name_, (_, pins_) in design.instances.items()}
+    masters = {name_: master for name_, (master, _) in design.instances.items()}
     extra = {}
     for cell in patch["cells"]:
         masters[cell["name"]] = cell["master"]
@@ -358,13 +358,13 @@ def write_patched(frozen, patch, path):
             nets.update(bit for bit in bits if not bit.startswith("1'b"))
     nets.update(patch["nets"])
     with open(path, "w") as output:
-        port_names = sorted({re.sub(r"\[\d+\]$", "", port) for port in frozen.ports})
-        output.write(f"module {frozen.module} ({', '.join(name(port) for port in port_names)});\n")
+        port_names = sorted({re.sub(r"\[\d+\]$", "", port) for port in design.ports})
+        output.write(f"module {design.module} ({', '.join(name(port) for port in port_names)});\n")
         for base in port_names:
-            direction = next(d for p, d in frozen.ports.items() if re.sub(r"\[\d+\]$", "", p) == base)
+            direction = next(d for p, d in design.ports.items() if re.sub(r"\[\d+\]$", "", p) == base)
             size = f"[{widths[base]}:0] " if widths[base] >= 0 else ""
             output.write(f"  {direction} {size}{name(base)};\n")
-        for net in sorted(nets - set(frozen.ports)):
+        for net in sorted(nets - set(design.ports)):
             if re.sub(r"\[\d+\]$", "", net) not in widths:
                 output.write(f"  wire {name(net)};\n")
         for instance, master in masters.items():
@@ -412,17 +412,19 @@ def main():
             sys.exit(f"cones: {name} is not in the routed database")
 
     # REUSE
-    # A net of the changed netlist whose values a frozen net shares may be taken from the routed database by
-    # the frozen name, where both read the same registers, macros and ports. Values that almost never change
-    # over all draws say too little about the function behind them.
+    # A net of the changed netlist whose values a routed net shares may be taken from the routed database by
+    # its routed name, where both read the same registers, macros and ports. The synthesized frozen names are
+    # not used, because repair, hold buffers and the scan restitch renamed or split many of those nets, and
+    # a name can now stand for another function. Values that almost never change over all draws say too
+    # little about the function behind them.
     known = {}
-    frozen_values = set()
-    for net in frozen.driver:
-        value = frozen.signature(net)
-        frozen_values.add((value, frozen.supports[net]))
-        if net in routed.driver and RARE < bin(value).count("1") < WIDTH - RARE:
-            known.setdefault((value, frozen.supports[net]), net)
-    novel = {(changed.signature(net), changed.supports[net]) for net in changed.driver} - frozen_values
+    routed_values = set()
+    for net in routed.driver:
+        value = routed.signature(net)
+        routed_values.add((value, routed.supports[net]))
+        if RARE < bin(value).count("1") < WIDTH - RARE:
+            known.setdefault((value, routed.supports[net]), net)
+    novel = {(changed.signature(net), changed.supports[net]) for net in changed.driver} - routed_values
 
     # FIRST GUESS
     # Endpoints whose values differ over the random start states have surely changed.
@@ -437,48 +439,50 @@ def main():
     guessed = len(touched)
 
     # PROOF
-    # A rare difference can hide from the random states, so the patched frozen netlist is proved against the
-    # changed one, and each register input that still differs is added, until the two are equal.
-    rebuilt = set()
-    for round_number in range(1, 21):
-        patch = build_patch(changed, sorted(touched), known, novel, rebuilt)
-        patched = os.path.join(arguments.work, f"patched_{round_number}.v")
-        write_patched(frozen, patch, patched)
+    # A rare difference can hide from the random states, so the patched routed netlist is proved against the
+    # changed one, and each register input that still differs is added, until the two are equal. The points
+    # that the equivalence check lists for a failing proof vary from run to run, so these rounds rebuild every
+    # cone whole from the changed netlist. Each listed point is then a register input that truly differs, and
+    # the last round's set is the same in every run.
+    def prove(patch, label):
+        patched = os.path.join(arguments.work, f"patched_{label}.v")
+        write_patched(routed, patch, patched)
         result = subprocess.run(arguments.prove.split() + [arguments.changed, patched], capture_output=True,
                                 text=True)
+        if result.returncode not in (0, 1):
+            sys.exit(f"cones: the proof did not run:\n{result.stdout}{result.stderr}")
+        return result
+
+    for round_number in range(1, 21):
+        patch = build_patch(changed, sorted(touched), {}, novel, set())
+        result = prove(patch, round_number)
         print(f"cones: round {round_number}: {len(touched)} endpoints, {len(patch['cells'])} cells, proof exit "
               f"{result.returncode}")
         if result.returncode == 0:
             break
-        if result.returncode != 1:
-            sys.exit(f"cones: the proof did not run:\n{result.stdout}{result.stderr}")
         added = set()
-        again = set()
         for line in result.stdout.splitlines():
             name, kind = line.split()
             if kind != "data" or name not in changed.instances:
                 sys.exit(f"cones: {name} {kind} differs, which the ECO does not handle")
             master, pins = changed.instances[name]
             for pin, bits in pins.items():
-                if pin not in cells[master]["outputs"] and pin != "CLK":
-                    (again if (name, pin) in touched else added).add((name, pin))
-
-        # An endpoint that fails once rebuilt took a frozen net that differs only in rare states, so its cone
-        # is built anew down to registers, macros and ports.
-        for name, pin in again:
-            stack = [changed.instances[name][1][pin][0]]
-            while stack:
-                net = stack.pop()
-                if net in rebuilt or leaf(changed, net) is not None:
-                    continue
-                rebuilt.add(net)
-                master, pins = changed.instances[changed.driver[net][0]]
-                stack.extend(bits[0] for pin_name, bits in pins.items() if pin_name not in cells[master]["outputs"])
-        if not added and not again:
-            sys.exit("cones: the proof fails, but names no endpoint")
+                if pin not in cells[master]["outputs"] and pin != "CLK" and (name, pin) not in touched:
+                    added.add((name, pin))
+        if not added:
+            sys.exit("cones: the proof fails at register inputs that the patch rebuilds whole")
         touched |= added
     else:
         sys.exit("cones: no proof after 20 rounds")
+
+    # REUSE PROOF
+    # The same register inputs, rebuilt on the routed nets that share their values, need fewer cells. That
+    # patch is taken only if it proves too, and the whole cones are kept otherwise.
+    shared = build_patch(changed, sorted(touched), known, novel, set())
+    result = prove(shared, "shared")
+    print(f"cones: on shared nets: {len(shared['cells'])} cells, proof exit {result.returncode}")
+    if result.returncode == 0:
+        patch = shared
 
     # One record a line, each field in braces for Tcl: the new cells and nets, each pin of a new cell, and each
     # changed register input, with the source of its net.
