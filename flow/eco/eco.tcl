@@ -260,42 +260,46 @@ if {[dict size $placed] != [llength $new_insts]} {
 global_placement -skip_initial_place -routability_driven -density $::env(ECO_DENSITY)
 detailed_placement
 
-# TIMING
-# Repair runs only when the changed paths miss, and then may touch only the new cells and their nets.
+# REPAIR
+# Only the new cells and the nets whose pins changed may be repaired. The new cones can drive far more pins
+# than the frozen nets they replace, so design repair always runs on them, and timing repair only when the
+# changed paths miss.
 estimate_parasitics -placement
+set kept_insts {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_set [$inst getName]] && ![$inst isBlock]} {
+        $inst setDoNotTouch 1
+        lappend kept_insts $inst
+    }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched_nets [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+    }
+}
+repair_design
 set setup [worst_slack -max -scene slow]
 set hold [worst_slack -min -scene fast]
 puts [format "eco: placed setup %.1f hold %.1f" $setup $hold]
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
     > $build/reports/eco_place_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $build/reports/eco_place_hold.rpt
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-}
 if {$setup < 0 || $hold < 0} {
-    foreach inst [$block getInsts] {
-        if {![dict exists $new_set [$inst getName]] && ![$inst isBlock]} {
-            set_dont_touch [$inst getName]
-        }
-    }
     repair_timing -setup_margin 0 -hold_margin 10
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && ![$inst isBlock]} {
-            unset_dont_touch [$inst getName]
-        }
-    }
-    foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]]} {
-            foreach iterm [$inst getITerms] {
-                touch [$iterm getNet]
-            }
-        }
-    }
-    detailed_placement
 }
+foreach inst $kept_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $kept_nets {
+    $net setDoNotTouch 0
+}
+detailed_placement
+
+# Every cell that the ECO added, by the patch or by repair, has its nets routed again.
 foreach inst [$block getInsts] {
-    if {[dict exists $new_set [$inst getName]] || ![dict exists $before [$inst getName]]} {
+    if {![dict exists $status [$inst getName]]} {
         foreach iterm [$inst getITerms] {
             touch [$iterm getNet]
         }
