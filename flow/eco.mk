@@ -3,7 +3,7 @@ include tools/eco.mk
 # ECO
 # The late change is made on the frozen routed slice. The frozen RTL, scripts and documents stay as they are,
 # and the patches in eco/ are applied to a copy of them under the build folder.
-.PHONY: eco-source eco-synth eco-slice eco-extract eco-views eco-gds eco-top eco-frozen eco-moved signoff-slice-eco \
+.PHONY: eco-source eco-synth eco-slice eco-extract eco-views eco-gds eco-top eco-frozen eco-moved targets-eco signoff-slice-eco \
         signoff-top-eco signoff-eco
 
 ECO_SOURCE = $(BUILD)/eco/src
@@ -154,6 +154,21 @@ eco-moved: $(ECO_DIR)/6_final.def
 	grep -q 'over the limit' $(ECO_DIR)/logs/moved_shifted.log
 	@echo "moved_cells: the shifted copy was caught"
 
+# TARGETS
+# The targets that the sign-off command does not measure, on the ECO slice in the frozen top, read from the
+# two ECO sign-off runs. Nothing is rebuilt here, and a missing input fails.
+ECO_TARGETS_INPUTS = --slice-synth $(ECO_NETLIST) --slice-def $(ECO_DIR)/6_final.def \
+	--slice-netlist $(ECO_DIR)/6_final.v --slice-abstract $(ECO_VIEWS)/wqs_slice.lef \
+	--top-def $(ECO_TOP_DIR)/6_final.def --top-netlist $(ECO_TOP_DIR)/6_final.v \
+	--slice-report $(BUILD)/signoff/wqs_slice-eco/report.json --top-report $(BUILD)/signoff/wqs_top-eco/report.json \
+	--bench $(BUILD)/signoff/wqs_top-eco/bench
+
+targets-eco:
+	@mkdir -p $(TARGETS_DIR)
+	$(call targets_run,$(ECO_TARGETS_INPUTS)) > $(TARGETS_DIR)/targets_eco.log 2>&1 \
+	  || { cat $(TARGETS_DIR)/targets_eco.log; exit 1; }
+	@cat $(TARGETS_DIR)/targets_eco.log
+
 # SIGN-OFF
 # The slice's frozen table names the cells that the ECO removed, so it is written from the ECO's list.
 SLICE_ECO_SIGNOFF ?= signoff/wqs_slice_eco.toml
@@ -171,11 +186,13 @@ signoff-slice-eco: eco-gds eco-extract eco-frozen eco-source
 signoff-top-eco: eco-top eco-views extract-top eco-source
 	signoff run $(TOP_ECO_SIGNOFF) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 
-# The slice first, since the top's run reads the slice's verdict, then the moved-cell target and flat timing.
+# The slice first, since the top's run reads the slice's verdict, then the moved-cell target, flat timing and
+# the other targets.
 signoff-eco:
 	status=0; \
 	$(MAKE) signoff-slice-eco || status=1; \
 	$(MAKE) signoff-top-eco || status=1; \
 	$(MAKE) eco-moved || status=1; \
 	$(MAKE) flat-timing-eco || status=1; \
+	$(MAKE) targets-eco || status=1; \
 	exit $$status

@@ -60,6 +60,8 @@ targets-check-fails:
 
 	$(call targets_fails,missing_report,--top-report $(TARGETS_BAD)/none/report.json,missing file $(TARGETS_BAD)/none/report.json)
 
+	$(call targets_fails,wrong_report,--top-report $(TARGETS_SLICE_SIGNOFF)/report.json,$(TARGETS_SLICE_SIGNOFF)/report.json is not a report of wqs_top)
+
 	printf 'run workload, seed 1\nBENCH PASS\n' > '$(TARGETS_BAD)/bench_missing/run.test=workload.log'
 	printf 'FIGURE uniform_ops_per_cycle 3.28\n' > '$(TARGETS_BAD)/bench_missing/run.test=uniform.log'
 	printf 'FIGURE hot_queue_ops_per_cycle 1.00\n' > '$(TARGETS_BAD)/bench_missing/run.test=hot_queue.log'

@@ -373,7 +373,9 @@ def rail_drops(path, level):
         report = json.loads(read_text(path))
     except json.JSONDecodeError as error:
         raise InputError(f"{path} is not JSON: {error}")
-    if not isinstance(report, dict) or report.get("name") != level:
+    # A variant's run, such as the ECO's wqs_slice-eco, counts as a report of its level.
+    name = report.get("name") if isinstance(report, dict) else None
+    if not isinstance(name, str) or name.split("-")[0] != level:
         raise InputError(f"{path} is not a report of {level}")
     check = report.get("checks", {}).get("ir")
     if not check:
