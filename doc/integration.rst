@@ -417,6 +417,9 @@ provides the targets below.
   GDS in each instance.
 - ``make flat-timing-eco`` runs the flat timing sessions on the ECO slice in
   the frozen top into ``build/flat_eco``, and fails on any open slice budget.
+- ``make targets-eco`` runs the targets that the sign-off command does not
+  measure (utilization, channels, Vt mix, the sum of both levels' drops and
+  the bench figures) on the ECO slice in the frozen top.
 - ``make signoff-slice-eco`` and then ``make signoff-top-eco`` sign off the
   two levels. The top's run reads the slice's verdict, so the slice goes
   first.
@@ -425,50 +428,76 @@ provides the targets below.
   same rules and checks as above. The folders are set with
   ``SLICE_ECO_DIR``, ``TOP_ECO_DIR`` and ``FLAT_ECO_DIR``.
 
-The ECO on the slice of slice_signoff_6 and its flat timing gave the
-following.
+Both ECO levels are signed off. The figures below come from one run of
+``make signoff`` from a clean checkout of commit f799869 (make_signoff_3),
+whose frozen layouts are those of slice_signoff_6 and top_signoff_7.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 30 20
+   :widths: 44 20 20 16
 
    * - Figure
-     - Result
+     - Frozen
+     - After the ECO
      - Run
-   * - setup at SS, hold at FF, slice
-     - +31.2 ps, +8.1 ps
-     - slice_eco_2
-   * - router violations, slice
-     - 0
-     - slice_eco_2
-   * - cells moved outside the cone
-     - 0.00%
-     - slice_eco_2
+   * - slice sign-off
+     - PASS
+     - PASS
+     - slice_eco_signoff_2
+   * - top sign-off, on the slice's views
+     - PASS
+     - PASS
+     - top_eco_signoff_1
+   * - slice setup at SS, hold at FF
+     - +84.5 ps, +8.7 ps
+     - +34.1 ps, +7.9 ps
+     - slice_eco_signoff_2
    * - flat setup at SS, hold at FF
-     - +29.8 ps, +7.5 ps
-     - flat_eco_1
-   * - slice budgets in the four contexts
-     - all closed
-     - flat_eco_1
+     - +29.8 ps, +10.2 ps
+     - +24.4 ps, +10.2 ps
+     - flat_eco_2
+   * - worst use of the slice's fabric budgets, in and out
+     - 588.0, 596.6 of 620 ps
+     - 593.6, 591.4 of 620 ps
+     - flat_eco_2
+   * - slice's mean register clock, SS and FF
+     - 250.5 ps, 152.4 ps
+     - 245.2 ps, 148.3 ps
+     - make_signoff_3
+   * - slice cells, cell area
+     - 29,817, 4,169.8 um2
+     - 30,674, 4,242.7 um2
+     - slice_eco_signoff_2
+   * - slice static drop, VDD and VSS
+     - 0.66%, 0.65%
+     - 0.67%, 0.67%
+     - slice_eco_signoff_2
+   * - power of the whole design (estimate)
+     - 294.1 mW
+     - 295.6 mW
+     - top_eco_signoff_1
+   * - cells moved outside the change's cone
+     - -
+     - 0 of 32,419 (0.00%)
+     - make_signoff_3
 
-The ECO slice has not passed its whole sign-off yet. Run
-slice_eco_signoff_1 failed equivalence (103 registers differ from the
-synthesized netlist, and 104 from the RTL), gate-level simulation (all twelve
-bench tests fail on the routed netlist, while the synthesized netlist passes
-them) and the slew limit (3 pins at SS on a patched net, the worst at
-0.54 ns against 0.32 ns). Power and IR could not run,
-because the workload fails on the same netlist. The cause is a fault in
-the patch, which is being fixed. The top has not been signed off on the ECO
-slice.
+The frozen check of the ECO slice counts 1,558 cells added, 1,462 of them
+the patch itself, and 701 removed. Its pins, pin order and outline are unchanged, and no cell
+outside the cone moved, but its detailed routing routes every signal net
+again, so the chip team should take the ECO slice's SPEF and GDS whole
+rather than only the patched nets. The top's routed DEF, netlist and SPEF
+are not changed, and its sign-off on the ECO slice's views found no reason
+for a top-level ECO. The slice's registers are now clocked about 5 ps
+earlier than the frozen slice's, and the top keeps the two delay buffers
+chosen for the frozen slice, which flat timing includes.
 
-Run handoff_2 also built both ECO folders, and both passed the hand-off
-check. They must not be used until both ECO sign-offs pass. In the top's
-folder only the GDS and the three timing models differ from the frozen
-top's, and its abstract, netlist, parasitics, constraints and clock reports
-are the same files. Note that the
-ECO slice's ``wqs_slice_budgets.csv`` is the committed file of flat_timing_7,
-while its ``_func.csv`` and ``_shift.csv`` come from the ECO's own flat
-timing. Comparing the two manifests shows which files the change touched.
+In run handoff_3, ``make handoff handoff-eco`` built all four folders from
+the layouts of make_signoff_3, and each passed the hand-off check. In the
+top's folder only the GDS and the three timing models differ from the
+frozen top's. In the slice's folder every file differs except the abstract
+and ``wqs_slice_budgets.csv``, which is the committed budgets file, while
+its ``_func.csv`` and ``_shift.csv`` come from the ECO's own flat timing.
+Comparing the two manifests shows which files the change touched.
 
 Estimates and limits
 --------------------

@@ -53,4 +53,14 @@ top_signoff_7,wqs_top,whole sign-off on top_route_10 (PASS),+37.1,0,+9.5,0 conge
 flat_timing_7,flat,flat timing on slice_signoff_6 and top_route_10 (every budget closed),+29.8,0,+10.2,-,-,-,flat_timing_3.rst
 slice_eco_2,wqs_slice,ECO on the slice of slice_signoff_6 (0.00% moved outside the cone),+31.2,0,+8.1,0 congested gcells,0 router,-,wqs_slice_eco_2.rst
 flat_eco_1,flat,flat timing on slice_eco_2 in top_route_10 (every budget closed),+29.8,0,+7.5,-,-,-,flat_timing_3.rst
+slice_eco_signoff_1,wqs_slice,"whole sign-off of slice_eco_2 (FAIL: equivalence at 103 register inputs, gate-level simulation, slew 0.54 ns)",-,-,-,-,-,-,wqs_slice_eco_2.rst
 make_signoff_2,both,the frozen levels of make signoff from a clean checkout of 6f03531 (PASS at both levels; own checks pass; layouts identical to the staged build),+37.1 (top),0,+9.5 (top),0 congested gcells,"0 router, 0 deck",-,make_signoff_2.rst
+slice_signoff_7,wqs_slice,whole sign-off in make_signoff_3 (PASS; same layout and figures as slice_signoff_6),+84.5,0,+8.7,0 congested gcells,"0 router, 0 deck","4,169.8 um2",make_signoff_3.rst
+top_signoff_8,wqs_top,whole sign-off in make_signoff_3 (PASS; same layout and figures as top_signoff_7),+37.1,0,+9.5,0 congested gcells,"0 router, 0 deck","6,038.6 um2",make_signoff_3.rst
+flat_timing_8,flat,flat timing in make_signoff_3 (every budget closed; same summary as flat_timing_7),+29.8,0,+10.2,-,-,-,make_signoff_3.rst
+slice_eco_3,wqs_slice,ECO stage in make_signoff_3 (0.00% moved outside the cone; same DEF as the two builds of the fixed patch),+24.4,0,+9.6,-,"49 router after the incremental route, 0 after rerouting every signal net","4,242.7 um2, 30,674 cells",make_signoff_3.rst
+slice_eco_signoff_2,wqs_slice,whole sign-off of the ECO slice in make_signoff_3 (PASS),+34.1,0,+7.9,-,"0 router, 0 deck","4,242.7 um2",make_signoff_3.rst
+top_eco_signoff_1,wqs_top,whole sign-off of the top on the ECO slice in make_signoff_3 (PASS),+37.1,0,+9.5,-,"0 router, 0 deck","6,038.6 um2",make_signoff_3.rst
+flat_eco_2,flat,flat timing after the ECO in make_signoff_3 (every budget closed),+24.4,0,+10.2,-,-,-,make_signoff_3.rst
+make_signoff_3,all,whole make signoff from a clean checkout of f799869 (PASS at all four configurations; every own check passes; 2 h 35 min),+24.4 (flat after the ECO),0,+7.9 (ECO slice),-,"0 router, 0 deck",-,make_signoff_3.rst
+handoff_3,all,"make handoff handoff-eco on the layouts of make_signoff_3 (all four folders pass the hand-off check)",-,-,-,-,-,-,make_signoff_3.rst
