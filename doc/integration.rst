@@ -7,7 +7,8 @@ levels, so the chip team can place the top whole and still read the slice's
 own views where the top's timing model hides them. The figures here come
 from the layouts that were signed off, the slice of slice_signoff_6 and the
 top of top_route_10 (top_signoff_7), and from their hand-off files (run
-handoff_2), unless another run is named. In these layouts the scan chains
+handoff_2), unless another run is named. Release 1.0 (commit 71bb584,
+run release_1_0) rebuilt these layouts byte for byte and signed them off. In these layouts the scan chains
 are stitched again by clock leaf after the clock tree, each slice's clock
 pin is delayed at the top so that its registers are clocked with the top's,
 and the slice's IR drop is fed at the via stacks that the top places over
