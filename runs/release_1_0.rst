@@ -40,3 +40,7 @@ As in every run before it, the drc check ran the deck on 36 of the slice's
 162 windows and 168 of the top's 840, the memories are black boxes in the
 GDS, and timing near the memories, power and IR drop rest on the
 typical-only memory views and 3 mW a memory, so they are estimates.
+
+In the same clone, ``make handoff handoff-eco`` then built all four
+hand-off folders of the release, each passed its check, and each
+``manifest.sha256`` equals that of handoff_3.

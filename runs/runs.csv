@@ -65,3 +65,4 @@ flat_eco_2,flat,flat timing after the ECO in make_signoff_3 (every budget closed
 make_signoff_3,all,whole make signoff from a clean checkout of f799869 (PASS at all four configurations; every own check passes; 2 h 35 min),+24.4 (flat after the ECO),0,+7.9 (ECO slice),-,"0 router, 0 deck",-,make_signoff_3.rst
 handoff_3,all,"make handoff handoff-eco on the layouts of make_signoff_3 (all four folders pass the hand-off check)",-,-,-,-,-,-,make_signoff_3.rst
 release_1_0,all,"make signoff with --release from a clean checkout of 71bb584 (SIGNOFF PASS at all four configurations with the record check; every own check passes; 2 h 31 min)",+24.4 (flat after the ECO),0,+7.9 (ECO slice),-,"0 router, 0 deck",-,release_1_0.rst
+handoff_4,all,"make handoff handoff-eco in the clone of release_1_0 (all four folders pass; manifests equal to handoff_3)",-,-,-,-,-,-,release_1_0.rst
