@@ -291,10 +291,10 @@ OWN_CHECKS = scan-sim four-state flat-timing targets
 
 signoff-layouts: gds-slice views-slice extract-slice gds-top extract-top
 
-signoff-slice: gds-slice extract-slice
+signoff-slice: gds-slice extract-slice power-tables
 	signoff run $(SLICE_SIGNOFF) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: gds-top extract-top
+signoff-top: gds-top extract-top power-tables
 	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 
 signoff: signoff-layouts

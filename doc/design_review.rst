@@ -416,3 +416,138 @@ sequence wraps at 256 with 8-bit equality and at most 128 items in flight
 per slice, the top needs no change because it keeps the tag on any answer
 but OK, reset clears every count, the GDEQ credits are untouched, and the
 status fits its 3 bits with no pin change.
+
+Review of the bump-fed power grid
+---------------------------------
+
+The grid of release 1.1 was reviewed before its first layout by one
+reviewer who had no part in it and was given the requirements, the grid's
+derivation and the top floorplan. The reviewer worked the drop from the
+nearest and farthest bumps to a band row, an in-flight macro and a slice
+pin, the tracks that the new stacked vias take, and the M8 and M9 pitches
+against the slices' pins and the bump sites. Rows PG1 to PG13 are the
+findings. None of them changed the grid, and the documents were corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - PG1
+     - The slice's local drop left out the 4.0 ohm stacked via that the
+       derivation itself lists. A pin with vias 0.54 um above and 1.62 um
+       below its middle drops 5.3 mV over the two nearest paths and 4.5 mV
+       over all 39 vias of the pin, not 2.2 mV, and the 1.0 grid dropped 6.0
+       and 7.8 mV, not 5.3 mV. The estimated local drops, 5.1 and 5.4 mV,
+       were above the 0.7% share.
+     - medium
+     - The derivation counts the via and shares the budget as 6 mV local,
+       5 mV spreading and 3 mV margin. The via is now most of the slice's
+       local drop, and more cuts would need M6 and M7 pads wider than the
+       rules allow.
+     - grid_8, top_grid_check_1, top_signoff_8
+   * - PG2
+     - The spreading estimate exceeded its own 5 mV share: 2.0 + 3.5 =
+       5.5 mV at h = 11 um, and 6.2 to 6.6 mV at h = 13.9 um and 15 mA. The
+       25 um run along a line does not hold at the slices' outer ends (about
+       39 um from the last bump column, fed from one side), at the in-flight
+       macros (18.6 to 21.4 um from the VSS bump rows) or at the south-east
+       band (30.5 um from a VDD bump).
+     - medium
+     - The derivation gives the hand figure as an upper bound, names the
+       worst cases, and rests the budget on the measured difference between
+       the two feeds (3.6 mV on VDD, 4.1 mV on VSS).
+     - grid_8, top_grid_check_1, top_signoff_8
+   * - PG3
+     - The load table gave each in-flight macro 8.0 mW and 0.60 mA a bar,
+       while the specification counts each memory as 3 mW.
+     - medium
+     - No change. The analysis adds the limits' 3 mW to each macro's Liberty
+       power (5.0 mW at the workload), so it loads 8.0 mW, and the grid is
+       sized for what sign-off loads. The derivation says so.
+     - top_signoff_8 (power/instances.tsv)
+   * - PG4
+     - The slow-corner current was left as a placeholder, so the claim that
+       the typical corner sizes the grid had no support.
+     - medium
+     - Filled in from top_power_ss and slice_power_ss. The slow corner
+       draws more current than the typical one, so the derivation sizes the
+       grid on the typical load that sign-off judges and gives what the slow
+       corner would read.
+     - top_power_ss, slice_power_ss
+   * - PG5
+     - The routing evidence predated the grid: 2,457 stacked vias over a
+       slice is the 4.32 um grid; the new one has 4,914, and the clean
+       route of top_route_9 does not cover it.
+     - medium
+     - The floorplan gives the new count and the global route, congestion
+       and timing of the new layout against release 1.0.
+     - top_grid_1
+   * - PG6
+     - The release 1.0 drop was given as 3.05% and 3.11% in the
+       specification and as 3.13% and 3.19% in the floorplan.
+     - low
+     - The first is the sign-off run, the second our estimate of it, and the
+       floorplan now says so.
+     - top_ir_bumps_50, grid_1
+   * - PG7
+     - The band rows were described as 0.27 to 3.78 um, 0.54 um from the
+       slice; the full rows end at 2.16 um.
+     - low
+     - Corrected: seven full rows up to 2.16 um and short stubs at the die
+       edge up to 3.78 um.
+     - none; a document fault
+   * - PG8
+     - The core was given as the die less 0.27 um on each side
+       (413.748 um wide); it runs from x = 1.512 to 412.344 um.
+     - low
+     - Corrected to 410.832 x 191.7 um.
+     - none; a document fault
+   * - PG9
+     - The floorplan said rows keep 2 um from every slice, but the spine
+       rows reach the east edge of ``u_slice0`` and stop 0.024 um short of
+       ``u_slice1``.
+     - low
+     - Corrected: the 2 um keep-out holds for the in-flight macros only. The
+       layout is unchanged, since the slices block M1 to M5 over their area
+       and placement and routing are clean.
+     - none; a document fault
+   * - PG10
+     - The outermost M8 straps (0.25 to 0.83 um and up to 191.99 um) pass
+       the core's edges at 0.27 and 191.97 um.
+     - low
+     - None needed. The straps extend to the die, which they stay inside,
+       and pdngen drew them whole.
+     - grid check of top_grid_check_1
+   * - PG11
+     - The estimate with 4.4 um M9 straps is not a legal grid, since M9.W.5
+       fails any shape wider than 4 um.
+     - low
+     - The estimates table marks it. The grid uses 3.8 um.
+     - top_signoff_8 (drc)
+   * - PG12
+     - The stacked via pads were given as 600 nm in the section on pins and
+       0.58 um in the section on the grid.
+     - low
+     - The section on pins now gives the new pads and counts.
+     - none; a document fault
+   * - PG13
+     - The rail between the new band straps is about 12.6 um, not 12.4 um,
+       so its drop falls 3.7 times, not 4.
+     - low
+     - Corrected.
+     - grid_8
+
+The reviewer also found these sound: every VDD and VSS pad covers two whole
+straps of its own net, the bumps nearest the die edges included, and every
+pad lies inside the die; the M8 and M9 widths and spacings against the
+technology LEF and the deck; both rows of slices see the same M8 straps,
+with vias 0.54 and 1.62 um from each pin's middle on both rails; the pins'
+ends clear the M8 straps by 0.24 um, so every stacked via is whole; no new
+via stands in the channel, and the band straps lie outside the fabric pins;
+the load table, the sheet and via resistances, the 165 V8 cuts and the
+spine's rail drop.

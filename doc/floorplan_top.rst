@@ -53,8 +53,8 @@ east side.
      - 2 slices, spine and margins
      - 414.288 x 192.24 um
    * - core
-     - die less 0.27 um on each side
-     - 413.748 x 191.7 um
+     - die less 1.512 um on each side in x and 0.27 um in y
+     - 410.832 x 191.7 um
 
 The current values come from the netlist of the present top RTL, whose cell
 area (4,562 um2 before the scan swap) is above the 4,000 um2 of the
@@ -67,8 +67,9 @@ back to the spine's width and to the spine's height of 183.6 um, for which
 its width was sized, so no top cell lands in the channel, where the fabric
 wires cross between the slices. The core reaches to within a row of the die
 edge so that the bands fit between each slice and the edge. Each band lies
-over the fabric pins of one slice, 6 um wider than the pins on either side,
-and ends two rows short of the slice (24.4 x 3.5 um at present). The bands
+over the fabric pins of one slice, 6 um wider than the pins on either side.
+Its seven full rows are 24.4 x 1.89 um at present, and short stubs of
+rows at the die edge reach up to two rows short of the slice. The bands
 hold the buffers of the fabric ports, one for each port, a few um from both
 the top's pin and the slice's pin. The placer leaves the bands empty, since
 nothing else in the top connects there.
@@ -88,12 +89,16 @@ Slices and macros
 - The macros stay clear of the slices' edges, because the slice places its
   link pins along the whole of its spine side, and a macro there would
   close the M1 to M4 access of the pins behind it.
-- Rows keep 2 um from every macro and slice, except the band rows. Those
-  end two rows (0.54 um) from their slice, inside the keep-out, because
-  they hold the fabric ports' buffers, which must stand at the pins. In the
-  routed top the bands cover y 0.27 to 3.78 um below the south slices,
-  which start at 4.32 um, and 188.46 to 191.97 um above the north slices,
-  which end at 187.92 um.
+- Rows keep 2 um from every in-flight macro. The spine rows run from
+  x = 174.528 to 239.328 um, so they reach the east edge of ``u_slice0``
+  and ``u_slice2`` and stop 0.024 um short of the west edge of
+  ``u_slice1`` and ``u_slice3``; the slices block M1 to M5 over their
+  area, so cells beside them reach their pins only from the spine side.
+  The band rows hold the fabric ports' buffers, which must stand at the
+  pins. Their full rows cover y 0.27 to 2.16 um below the south slices,
+  which start at 4.32 um, and 190.08 to 191.97 um above the north slices,
+  which end at 187.92 um, and stubs of rows at the die edge reach to within
+  two rows (0.54 um) of the slices.
 - Taps (``TAPCELL_ASAP7_75t_L``) stand at both ends of every row and every
   25 um along it.
 
@@ -164,19 +169,289 @@ Client nets whose pins lie beside the spine reach it on M6 and M7 over
 slices 2 and 3. No other top signal net crosses a slice, but these layers
 are not free over the slices. Every crossing of an M8 strap with a slice's
 M5 strap has a stacked via, and each stacked via has an M6 pad and an M7
-pad of 600 nm. Over ``u_slice3`` the routed top holds 2,457 of them (1,197
-on VDD and 1,260 on VSS), so 2,457 M6 pads and 2,457 M7 pads. In top_route_9 the router found no congested gcell after
-global routing and none after repair, on any layer, and detailed routing
-ended without violations. The route log gives no overflow figure per
-layer.
+pad of 0.58 um. Over each slice the routed top holds 4,914 of them (2,457
+on each rail), and their cost to routing is given under Power grid.
 
 Power grid
 ----------
 
 The top carries power on M8 and M9 over the whole die and reaches down to
-its rails only in the spine. The slices' supply pins are their M5 straps,
-which the M8 straps join from above. The M9 straps are the supply pins of
-the top, where the bump sites feed it.
+its rails only in the spine, the bands and the in-flight macros. The
+slices' supply pins are their M5 straps, which the M8 straps join from
+above through stacked vias. The chip feeds the M9 straps from its bumps
+(Specification, section Power). We design the grid for that feed and for
+the way the IR analysis loads it.
+
+Load
+~~~~
+
+The sign-off's IR analysis takes the power of the workload at the typical
+corner, 294.1 mW (top_signoff_7), at 0.7 V: 420 mA on each rail. At SS,
+0.63 V, the same workload draws 289.0 mW (4 x 60.68 mW in the slices and
+46.2 mW in the top, runs slice_power_ss and top_power_ss), or 459 mA,
+because the memories' fixed 3 mW and the leakage at 100 C do not fall with
+the supply. We size the grid on the typical load that sign-off judges. At
+the slow corner the same grid would drop 9% more current over a supply 10%
+lower, so its percentages would read 1.21 times the typical ones. The current is far from even:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Load
+     - Power (mW)
+     - Current (mA)
+     - Area (um2)
+     - Density (W/mm2)
+   * - each slice
+     - 61.35
+     - 87.6
+     - 14,706
+     - 4.2
+   * - each in-flight macro
+     - 8.0
+     - 11.4
+     - 234
+     - 34
+   * - spine cells
+     - 16.8
+     - 24.0
+     - 11,900
+     - 1.4
+   * - whole die
+     - 294.1
+     - 420
+     - 79,643
+     - 3.7
+
+Each in-flight macro counts with the power that its Liberty view gives at
+the workload (5.0 mW) plus the 3 mW that the specification's limits add to
+every memory, so the analysis loads it with 8.0 mW rather than 3 mW. The
+analysis takes a hardened block's current in at the middle of each of its
+supply pin shapes, and a macro's likewise. Each slice pin, an M5 strap
+0.12 um wide and 84.3 um long, therefore takes 1.39 mA (87.6 mA over 63
+pins a rail) at one point on the slice's middle line, and each M4 bar of an
+in-flight macro takes 0.60 mA at the macro's middle. The grid must bring
+that current to two lines across the die, one through each row of slices.
+
+Layers
+~~~~~~
+
+The IR analysis uses these resistances. The M8 and M9 values apply to
+every width, so a wider strap is the only way to lower them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Layer
+     - Ohm per square or cut
+     - As used here
+   * - M1, M2
+     - 1.268, 0.832
+     - 0.018 um rails: 70 and 46 ohm/um, 28 ohm/um as a pair
+   * - M4
+     - 0.487
+     - macro supply bars of 0.096 um: 5.1 ohm/um
+   * - M5
+     - 0.463
+     - straps and slice pins of 0.12 um: 3.9 ohm/um
+   * - V5, V6, V7
+     - 11.8, 8.2, 8.2
+     - a stacked via M5 to M8 of seven cuts a level: 4.0 ohm
+   * - M8
+     - 0.401
+     - 0.58 um straps: 0.69 ohm/um
+   * - V8
+     - 6.3
+     - 165 cuts at each M8 and M9 crossing: 0.04 ohm
+   * - M9
+     - 0.401
+     - 3.8 um straps: 0.11 ohm/um
+
+Budget
+~~~~~~
+
+The top's share is 2% of 0.7 V, or 14 mV on each rail. We split it into
+what each load takes below M8, which we call the local drop, and what the
+bumps and the two top layers take to bring the current across the die,
+which we call the spreading drop. The local drop is what the analysis
+reads when it feeds every M9 strap over its whole length, and the
+difference to the bump-fed drop is the spreading drop, so the two parts can
+be measured apart. We allow 6 mV (0.86%) for the local drop and 5 mV
+(0.71%) for spreading, and keep 3 mV for the layout and for the difference
+between our estimates and the sign-off run.
+
+Local drop
+~~~~~~~~~~
+
+- Slices. A slice pin's current runs along the 0.12 um M5 strap from its
+  middle to the nearest stacked vias, and up through them. With the 1.0
+  grid (M8 every 4.32 um a rail) the middle of a pin lay 0.61 um from one
+  via and 3.71 um from the next on one rail, and 1.55 and 2.77 um on the
+  other, which costs 6.0 and 7.8 mV through the M5 and the two nearest
+  stacked vias. We therefore place the M8 straps every 1.08 um at 0.54 um
+  either side of the pins' middle line. Each rail then has vias 0.54 um on
+  one side of that line and 1.62 um on the other: 3.8 ohm for the two
+  paths, or 5.3 mV at 1.39 mA, and 4.5 mV once the further vias along the
+  pin share the current. The stacked via, not the M5, is now most of it.
+  The pitch of 2.16 um per rail is a step of the slices' outline, so the
+  north and south rows, 97.2 um apart, see the same straps, and the pins'
+  ends, which lie on 1.08 um steps from the middle, stay 0.24 um clear of
+  every strap, so every stacked via is whole.
+- Bands. The band rows beside the fabric pins are 24.4 um long and were fed
+  only at both ends, so the rails' middle was 12 um from a strap. The fabric
+  pins take every M5 track from 7.5 to 19.9 um, so we add a pair of M5
+  straps on each side of the pin group. The longest stretch of rail is then
+  about 12.6 um, fed at both ends, which cuts its drop by 3.7 times.
+- In-flight macros. Each M4 bar takes 0.60 mA at the macro's middle and
+  the M5 straps over the macro stand every 2.16 um, so the nearest lies
+  within 0.44 um (1.1 mV). The macro now has 39 stacked vias a rail,
+  against 18 to 21 before, which carry 0.29 mA and drop 1.2 mV each.
+- Spine. The spine's cells draw 1.4 W/mm2 and take their current from the
+  M5 straps every 5.4 um through 0.018 um rails. A rail's drop between two
+  straps is below 0.1 mV, so the spine keeps its M5 straps. Its worst cells
+  sit beside the in-flight macros, where the macros cut the straps.
+
+Spreading
+~~~~~~~~~
+
+Each rail has 32 bumps, so a bump carries 13 mA on average and up to
+15 mA over a slice. From a bump the current runs along M9 north and south
+and along M8 east and west. For the mesh the M9 straps of one rail give
+0.401 x 10 / 3.8 = 1.06 ohm per square and the M8 straps 0.401 x 2.16 /
+0.58 = 1.49 ohm per square. Current spreading from a source of radius r0 to
+a load line at distance h in such a sheet drops I x sqrt(Rx x Ry) / (2 pi)
+x ln(h / r0), and then runs up to 25 um along the line to meet the current
+of the next bump. With 13 to 15 mA, h = 11.1 to 13.9 um (the bump rows
+lie that far from the slices' middle lines) and r0 = 5 um, the first term
+is 2.0 to 3.1 mV and the second about 3.5 mV, 5.5 to 6.6 mV in all, above
+the 5 mV that we allow. This simple model overstates the second term,
+because each line is fed from bump rows on both sides. The estimates below
+measured 3.6 mV on VDD and 4.1 mV on VSS between the two feeds. The worst
+cases are the ends of the slices beyond the last bump column (about 39 um
+from the east pins of ``u_slice1`` and ``u_slice3`` on VDD, and from the
+west pins of ``u_slice0`` and ``u_slice2`` on VSS), the in-flight macros,
+18.6 to 21.4 um from the nearest VSS bump row, and the south-east band,
+30.5 um from the nearest VDD bump and with no VDD pad over it. The bump
+array is fixed, so this part can only be lowered by wider straps and by
+feeding each bump over more of its pad.
+
+- M9 carries no signal, so its straps are as wide as the rules allow. The
+  deck's M9.W.5 check shrinks each shape by 1 um twice from every side, so
+  anything wider than 4 um fails it. We take 3.8 um straps at 10 um a rail,
+  which leaves 1.2 um between rails (wide M9 needs 1.0 um).
+- A 10 um pitch divides the 50 um of the bump array, so every pad can sit
+  on the same straps. We place the VDD straps 5 um either side of each VDD
+  bump column and the VSS straps likewise, and every pad then covers two
+  whole straps of its own net and is fed at eight points instead of four
+  or fewer.
+- M8 takes the current east and west. At 0.58 um and 1.08 um apart, VDD and
+  VSS in turn, the straps fill 54% of the layer, as much as 1.16 um straps
+  at 4.32 um would, which is the widest that the 1.0 um spacing of wide M8
+  allows there.
+
+Estimates
+~~~~~~~~~
+
+We estimated each step on the routed top of release 1.0, with its grid
+rebuilt by a variant of ``flow/top/grid.tcl`` and analysed by OpenROAD's
+``analyze_power_grid`` with the instance powers and layer resistances of
+the sign-off run, and with each bump's feed points as boxes 1 um long on
+the strap (runs grid_1 to grid_8, ``runs/top_grid_bumps.rst``). On the 1.0
+grid these estimates read 3.13% and 3.19%, where the sign-off run read
+3.05% and 3.11% (top_ir_bumps_50), so they err on the high side. The
+straps column feeds every M9 strap over its whole length and gives the
+local drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Grid
+     - Bumps VDD
+     - Bumps VSS
+     - Straps VDD, VSS
+   * - release 1.0 (grid_1)
+     - 3.13%
+     - 3.19%
+     - 1.68%, 1.26%
+   * - M9 4.4 um at 10.8 um, which fails M9.W.5 (grid_2)
+     - 2.36%
+     - 2.21%
+     - 1.68%, 1.27%
+   * - and M8 1.16 um at 4.32 um (grid_3)
+     - 2.07%
+     - 1.82%
+     - 1.66%, 1.26%
+   * - M9 3.8 um at 10 um on the bumps, M8 every 1.08 um, band straps,
+       seven cuts a level (grid_8)
+     - 1.25%
+     - 1.35%
+     - 0.73%, 0.77%
+
+The last row is the grid of this release. Its worst spots are the slices'
+middle lines and the in-flight macros (1.25% on VDD at ``u_slice1``, 1.35%
+on VSS at ``u_inflight3`` and ``u_slice2``), the spine beside the in-flight
+macros (1.12%) and the band rows (0.94%). The local drop, 5.1 and 5.4 mV,
+and the spreading drop, 3.6 and 4.1 mV, are within their shares.
+
+Cost
+~~~~
+
+The grid's layers M8 and M9 carry no signal. Below them the grid adds a
+stacked via at each new crossing of M8 with an M5 strap of the spine, a
+slice or an in-flight macro, twice as many as before, and the band straps
+add eight M5 straps at the band ends of the fabric pin groups, where no pin
+is. Each stacked via holds an M6 pad and an M7 pad of 0.58 um over one M5
+track, so the M6 tracks under an M8 strap can no longer run across the
+spine or a slice. M6 tracks under M8 rise from 29% to 54% of the layer.
+Over each slice there are now 4,914 stacked vias (63 pins a rail, 39 vias
+a pin), against 2,457 before. We judged the cost by global route overflow,
+the spine's congestion and the top's placed and routed timing before and
+after (run top_grid_1, ``runs/top_grid_bumps.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.0
+     - This grid (top_grid_1)
+   * - global route resources on M6 and M7 (tracks)
+     - 2,016,032 and 2,128,260
+     - 1,883,071 and 2,090,282
+   * - their use after global routing
+     - 3.42% and 5.34%
+     - 3.35% and 5.22%
+   * - overflow of the first routes, and after the router's iterations
+     - 3,375 tracks on 1,695 edges, then 0
+     - 3,889 tracks on 1,801 edges, then 0
+   * - tightest area after global routing
+     - 113% at (214.3, 8.0), 0.2% of the die over 100%
+     - 106% at (192.7, 52.4), 0.1% of the die over 100%
+   * - congested gcells after global routing and after repair
+     - 0 and 0
+     - 0 and 0
+   * - placed setup and hold at the slow corner (ideal clock)
+     - +82.8 and +2.7 ps
+     - +81.7 and +2.5 ps
+   * - setup at the slow corner and hold at the fast one, global routes
+     - +20.9 and +10.5 ps
+     - +9.3 and +10.1 ps
+   * - the same after extraction
+     - +29.8 and +10.2 ps
+     - +52.6 and +9.6 ps
+   * - router violations
+     - 0
+     - 0
+
+The new vias take 6.6% of M6 and 1.8% of M7 from global routing, and the
+top uses less than 6% of either. The spine's tightest area is a 2.3 um
+square beside ``u_inflight3`` at 106% of what detailed routing can fill,
+where 1.0 had one at 113% near the client pins, and detailed routing ends
+clean. Timing moves within the spread that any new placement brings.
+
 
 .. list-table::
    :header-rows: 1
@@ -199,42 +474,32 @@ the top, where the bump sites feed it.
      - each in-flight macro
      - its M4 supply bars, and M8
    * - M5 at the bands
-     - 0.12 um straps, one pair at each end
+     - 0.12 um straps, pairs at both ends and beside the pins
      - each band, cut back by the slices
      - band rails, and M8
    * - M8
-     - 0.62 um straps, 4.32 um
+     - 0.58 um straps, 1.08 um apart, 2.16 um a rail
      - whole die
      - slice M5 pins, spine M5, M9
    * - M9
-     - 1.6 um straps, 10.8 um
+     - 3.8 um straps, 5 um apart, 10 um a rail, aligned to the bumps
      - whole die
-     - supply pins of the top
+     - supply pins of the top, fed at the bumps
 
 The stacked vias from M5 to M8 use a cut pitch of 0.078 um, because the V6
-cuts need 45 nm apart and the default arrays stand 34 nm apart. The vias
-from M8 to M9 use a cut pitch of 0.114 um. M5 straps stay out of the
-channel, so that the fabric wires cross it on M5 unhindered, except for the
-band straps beside the fabric pins. The spine's M5 straps stop at the ends of
-the spine rows, clear of the client pins on the south edge.
+cuts need 45 nm apart and the default arrays stand 34 nm apart, and seven
+rows of cuts, so that V6 and V7 stand in line, which V7.M7.EN.1 requires.
+A stacked via takes the height of the M8 strap in its M6 and M7 pads, and
+neither layer may be wider than 640 nm across its direction (M6.W.2,
+M7.W.2), which 0.58 um straps respect. The vias from M8 to M9 use a cut
+pitch of 0.114 um. M5 straps stay out of the channel, so that the fabric
+wires cross it on M5 unhindered, except for the band straps beside the
+fabric pins. The spine's M5 straps stop at the ends of the spine rows,
+clear of the client pins on the south edge.
 
 The kit gives M8 and M9 no resistance, so every stage sets 8.4e-3 and
 8.9e-3 kohm per um for them, the figures of the extraction rules for a wire
-of 40 nm. That is 8.4 and 8.9 ohm per um, or 0.34 and 0.36 ohm per square.
-These values serve the parasitic estimates of the flow. The sign-off's IR
-run sets its own sheet resistances, and takes 0.401 ohm per square for M8
-and M9.
-
-A stacked via from M5 to M8 takes the height of the M8 strap in its M6 and
-M7 pads, and neither layer may be wider than 640 nm across its direction
-(M6.W.2, M7.W.2). The M8 straps are therefore 0.62 um wide, which gives
-eight cuts in each of V5, V6 and V7 and a 600 nm M6 pad. Their pitch of
-4.32 um is a multiple of the slices' outline steps, and their offset keeps
-them clear of the ends of the slices' M5 pins and of the spine straps that
-the in-flight macros cut. Every stacked via is then whole, with V6 and V7 in
-line, which V7.M7.EN.1 requires. A VDD and a VSS strap lie in each band.
-With the 1.6 um straps of the first runs, the pads were 1.536 um tall and
-the partial vias at strap ends put V7 cuts outside the M7 pad.
+of 40 nm. These values serve the parasitic estimates of the flow only.
 
 Scan and placement
 ------------------

@@ -751,6 +751,28 @@ M9, and 1% to each slice. The percentages are of 0.70 V, the supply at
 which the sign-off runs its IR analysis, so 3% is 21 mV. Each SRAM counts as 3 mW at full access rate, an
 estimate, so the macros alone draw 24 mW in each slice and 12 mW in the top.
 
+The chip feeds the block from a staggered bump array over the die, and the
+top's drop is judged fed from it:
+
+- Bump sites lie on a 25 um grid centred on the die (16 columns and 8 rows
+  on the 414.288 x 192.24 um die), with pads of 16 um, each inside the die.
+- VDD takes the sites whose column and row are both even, VSS those whose
+  column and row are both odd. Each rail is a square array at 50 um, 32
+  bumps a rail, and each inner bump has its four nearest neighbours on the
+  other rail, 35.4 um away.
+- A bump feeds the M9 straps of its own net whose whole width lies under
+  its pad, at points 4 um apart along each strap.
+
+This is the array that the release 1.0 grid was first measured at (run
+top_ir_bumps_50, 3.05% on VDD and 3.11% on VSS). Its pitch is the one at
+which the sign-off command's notes on closing report bump-fed grids in
+this kit, and a nearest pitch of 35 um is what a fine-pitch flip-chip
+array gives over a block of this size. The chip must keep these sites and
+pads for the figures below to hold. Fed along the whole length of every
+M9 strap instead, which no real package does, the top's drop is lower,
+and we record it beside the bump-fed figure (Top floorplan, section Power
+grid).
+
 
 Clocking
 --------

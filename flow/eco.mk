@@ -180,10 +180,10 @@ $(ECO_DIR)/frozen.toml: $(ECO_DIR)/6_final.odb flow/eco/moved_cells.py
 
 eco-frozen: $(ECO_DIR)/frozen.toml
 
-signoff-slice-eco: eco-gds eco-extract eco-frozen eco-source
+signoff-slice-eco: eco-gds eco-extract eco-frozen eco-source power-tables
 	signoff run $(SLICE_ECO_SIGNOFF) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top-eco: eco-top eco-views extract-top eco-source
+signoff-top-eco: eco-top eco-views extract-top eco-source power-tables
 	signoff run $(TOP_ECO_SIGNOFF) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 
 # The slice first, since the top's run reads the slice's verdict, then the moved-cell target, flat timing and

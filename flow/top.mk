@@ -118,3 +118,31 @@ runs/wqs_top_route.png: $(TOP_DIR)/6_final.def flow/top/picture.tcl
 	  || { tail -20 $(TOP_DIR)/logs/picture_route.log; exit 1; }
 
 picture-top: runs/wqs_top_place.png runs/wqs_top_route.png
+
+# POWER TABLES
+# The feed points of both sign-off configurations come from the layouts: the top's at the chip's bumps over its
+# M9 straps, the slice's at the stacked vias that the top places over its pins. Sign-off compares the committed
+# tables with these ([[rebuilt]]), and make update-power-tables copies them over the committed ones.
+POWER_DIR = $(BUILD)/power
+.PHONY: power-tables update-power-tables grid-check-top
+
+$(POWER_DIR)/wqs_top_power.toml: $(TOP_DIR)/6_final.def flow/top/bump_sources.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/top/bump_sources.py $(TOP_DIR)/6_final.def > $@.new && mv $@.new $@
+
+$(POWER_DIR)/wqs_slice_power.toml: $(TOP_DIR)/6_final.def $(SLICE_DIR)/6_final.def flow/slice_feed_points.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/slice_feed_points.py --top $(TOP_DIR)/6_final.def --slice $(SLICE_DIR)/6_final.def > $@.new && mv $@.new $@
+
+power-tables: $(POWER_DIR)/wqs_top_power.toml $(POWER_DIR)/wqs_slice_power.toml
+
+update-power-tables: power-tables
+	cp $(POWER_DIR)/wqs_top_power.toml signoff/wqs_top_power.toml
+	cp $(POWER_DIR)/wqs_slice_power.toml signoff/wqs_slice_power.toml
+
+# The grid is judged at global route, before detailed routing. The power and IR checks extract the routed nets,
+# which a layout at global route does not have, so they judge the routed layout, whose grid is the same.
+grid-check-top: $(TOP_DIR)/6_final.def
+	signoff run $(TOP_SIGNOFF) --only grid -D top_def=$(TOP_DIR)/5_1_global_route.def \
+	  --out $(BUILD)/signoff/wqs_top_global -j $(SIGNOFF_RUN_JOBS)
+	signoff run $(TOP_SIGNOFF) --only power,ir,grid --out $(BUILD)/signoff/wqs_top_grid -j $(SIGNOFF_RUN_JOBS)

@@ -1,4 +1,4 @@
-include = ["signoff/wqs_slice.limits.toml", "signoff/wqs_slice.impl.toml"]
+include = ["signoff/wqs_slice.limits.toml", "signoff/wqs_slice.impl.toml", "signoff/wqs_slice_power.toml"]
 design = "designs/wqs_slice.json"
 
 [files]
@@ -24,3 +24,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The feed points are written again from the layouts that were just built (make power-tables).
+[[rebuilt]]
+committed = "signoff/wqs_slice_power.toml"
+built = "build/power/wqs_slice_power.toml"

@@ -1,6 +1,7 @@
 # The frozen table lists the cells that the ECO removed, so flow/eco/moved_cells.py writes it from the ECO's
 # own list of cells (make eco-frozen).
-include = ["signoff/wqs_slice.limits.toml", "signoff/wqs_slice.impl.toml", "build/wqs_slice_eco/frozen.toml"]
+include = ["signoff/wqs_slice.limits.toml", "signoff/wqs_slice.impl.toml", "signoff/wqs_slice_power.toml",
+           "build/wqs_slice_eco/frozen.toml"]
 name = "wqs_slice-eco"
 design = "designs/wqs_slice_eco.json"
 
@@ -27,3 +28,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The feed points are written again from the layouts that were just built (make power-tables).
+[[rebuilt]]
+committed = "signoff/wqs_slice_power.toml"
+built = "build/power/wqs_slice_power.toml"

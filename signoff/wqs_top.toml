@@ -1,12 +1,13 @@
-include = "signoff/wqs_top.limits.toml"
+include = ["signoff/wqs_top.limits.toml", "signoff/wqs_top_power.toml"]
 design = "designs/wqs_top.json"
 
 [vars]
 slice_views = "build/wqs_slice/views"         # the routed slice's views; CI's early run takes the placed slice's
+top_def = "build/wqs_top/6_final.def"         # the grid is first judged on the layout at global route
 
 [files]
 synth = "build/wqs_top/1_synth/wqs_top.v"
-def = "build/wqs_top/6_final.def"
+def = "$top_def"
 gds = "build/wqs_top/6_final.gds"                # the top's layout with the slice's merged in
 
 [[mode]]
@@ -54,3 +55,8 @@ names = [
     "client_req_data[697]", "client_req_data[698]", "client_req_data[699]", "client_req_data[700]", "client_req_data[701]", "client_req_data[702]", "client_req_data[703]",
 ]
 reason = "bits [31:25] of each port's request are ignored, as the interface's request format says"
+
+# The bump table is written again from the layout that was just built (make power-tables).
+[[rebuilt]]
+committed = "signoff/wqs_top_power.toml"
+built = "build/power/wqs_top_power.toml"

@@ -1,4 +1,4 @@
-include = "signoff/wqs_top.limits.toml"
+include = ["signoff/wqs_top.limits.toml", "signoff/wqs_top_power.toml"]
 name = "wqs_top-eco"
 design = "designs/wqs_top_eco.json"
 
@@ -61,3 +61,8 @@ names = [
     "client_req_data[697]", "client_req_data[698]", "client_req_data[699]", "client_req_data[700]", "client_req_data[701]", "client_req_data[702]", "client_req_data[703]",
 ]
 reason = "bits [31:25] of each port's request are ignored, as the interface's request format says"
+
+# The bump table is written again from the layout that was just built (make power-tables).
+[[rebuilt]]
+committed = "signoff/wqs_top_power.toml"
+built = "build/power/wqs_top_power.toml"

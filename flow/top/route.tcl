@@ -41,7 +41,7 @@ proc report_entries {file} {
 # that detailed routing shows where the layout fails.
 set_routing_layers -signal M2-M7 -clock M4-M7
 file delete $build/reports/congestion.rpt $build/reports/congestion_repair.rpt
-global_route -allow_congestion -congestion_report_file $build/reports/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/congestion.rpt
 puts "route: [report_entries $build/reports/congestion.rpt] congested gcells after global routing"
 
 # REPAIR ON GLOBAL ROUTES
@@ -58,6 +58,10 @@ foreach corner {slow fast} {
         [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
         [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
 }
+
+# The layout on its global routes is where the grid and the drop are judged before detailed routing.
+write_db $build/5_1_global_route.odb
+write_def $build/5_1_global_route.def
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
