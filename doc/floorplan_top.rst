@@ -192,7 +192,8 @@ corner, 294.1 mW (top_signoff_7), at 0.7 V: 420 mA on each rail. At SS,
 because the memories' fixed 3 mW and the leakage at 100 C do not fall with
 the supply. We size the grid on the typical load that sign-off judges. At
 the slow corner the same grid would drop 9% more current over a supply 10%
-lower, so its percentages would read 1.21 times the typical ones. The current is far from even:
+lower, so its percentages would read 1.21 times the typical ones. The
+current is far from even:
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +312,7 @@ Local drop
 - Spine. The spine's cells draw 1.4 W/mm2 and take their current from the
   M5 straps every 5.4 um through 0.018 um rails. A rail's drop between two
   straps is below 0.1 mV, so the spine keeps its M5 straps. Its worst cells
-  sit beside the in-flight macros, where the macros cut the straps.
+  sit beside the in-flight macros and share their M8 straps.
 
 Spreading
 ~~~~~~~~~
@@ -396,6 +397,17 @@ on VSS at ``u_inflight3`` and ``u_slice2``), the spine beside the in-flight
 macros (1.12%) and the band rows (0.94%). The local drop, 5.1 and 5.4 mV,
 and the spreading drop, 3.6 and 4.1 mV, are within their shares.
 
+On the routed top with this grid, the sign-off reads 1.22% on VDD and 1.31%
+on VSS fed from the bumps (top_signoff_8), and 0.89% and 0.86% fed along
+every M9 strap (top_straps_1). The local drop of the routed top, 6.2 and
+6.0 mV at the spine's clock buffers beside the west in-flight macros, is
+0.2 mV over its share on VDD. The new placement put the clock buffer of
+``u_inflight0`` on the rail one row higher than in release 1.0, where the
+estimate read 4.4 mV; we did not trace the difference further. The whole
+drop stays 5.4 and 4.8 mV below the 14 mV. The slice reads
+0.52% and 0.44% fed at the new grid's stacked vias (slice_ir_2), so the
+two levels add up to 1.75% on each rail.
+
 Cost
 ~~~~
 
@@ -451,6 +463,11 @@ top uses less than 6% of either. The spine's tightest area is a 2.3 um
 square beside ``u_inflight3`` at 106% of what detailed routing can fill,
 where 1.0 had one at 113% near the client pins, and detailed routing ends
 clean. Timing moves within the spread that any new placement brings.
+
+The M8 straps stand 0.5 um apart, which the technology LEF allows at their
+width. The deck's M8.S.8 asks 1 um beside any M8 edge of 1 um or more and
+marks every pair of them. Stock blocks break that rule too, so sign-off
+does not judge it, and we accept it for a grid whose M8 must be dense.
 
 
 .. list-table::

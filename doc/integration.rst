@@ -245,79 +245,118 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``. The top carries it on M8 and
-M9 over the whole die, and the chip's grid joins the top's M9 straps.
+M9 over the whole die and is fed from the chip's bumps on its M9 straps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 34 22 28
 
    * - Layer
      - Width, pitch
      - Extent
      - Joined to
    * - M9
-     - 1.6 um straps, 10.8 um
+     - 3.8 um straps, 1.2 um apart, 10 um a rail, VDD straps 5 um either
+       side of each VDD bump column and VSS likewise
      - whole die
-     - the chip's grid and bumps (supply pins of the top)
+     - the chip's bumps (supply pins of the top)
    * - M8
-     - 0.62 um straps, 4.32 um
+     - 0.58 um straps, 0.5 um apart, VDD and VSS in turn every 1.08 um
      - whole die
-     - the slices' M5 pins, the spine's M5, M9
+     - the slices' M5 pins, the spine's M5, the in-flight macros' M5, M9
    * - slice M5
-     - 0.12 um straps
+     - 0.12 um straps, 2.7 um a rail
      - each slice
-     - M8 of the top
+     - M8 of the top, at 39 stacked vias a pin
+
+The grid is designed for this bump map, which the chip must keep for the
+figures below to hold:
+
+- bump sites on a 25 um grid centred on the die, 16 columns and 8 rows, the
+  first column at x = 19.644 um and the first row at y = 8.62 um;
+- VDD on the sites whose column and row are both even, VSS on those whose
+  column and row are both odd, 32 bumps a rail at 50 um;
+- pads of 16 um, each covering the two M9 straps of its net that lie 5 um
+  either side of its centre.
+
+A chip grid that joins the M9 straps elsewhere, or bumps that are fewer or
+smaller, changes the drop. The M8 straps stand 0.5 um apart, as the
+technology LEF allows at their width, but the kit's deck marks them under
+M8.S.8, which asks 1 um beside any M8 edge of 1 um or more. Sign-off does
+not judge that class, because stock blocks break it too, and a chip deck
+that does will flag every pair of them. Fed along the whole length of every M9 strap
+instead, the top's drop is lower (the straps row below), which no package
+gives and which we record only beside release 1.0.
 
 Static IR drop is limited to 3% per rail, of which the top takes 2% and
-each slice 1%. At sign-off the top is fed along the whole length of every
-M9 strap, since no bump map has been given. Each slice is fed at the 1,197
-via stacks a rail that the top places over its M5 pins, so the drop along M5
-between two rows of vias is counted (Slice IR drop fed at the top's via
-stacks, section "Feed points").
+each slice 1%. Each slice is fed at the stacked vias that the top places
+over its M5 pins (2,457 a rail), so the drop along M5 between two vias is
+counted. The figures are estimates, since each memory counts as the power
+of its typical view plus 3 mW.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 30 14 14 14 28
 
-   * - Rail
-     - Top
-     - Slice
+   * - Level
+     - VDD
+     - VSS
+     - Feed
      - Run
-   * - VDD
+   * - top
+     - 1.22%
+     - 1.31%
+     - bumps
+     - top_signoff_8
+   * - slice
+     - 0.52%
+     - 0.44%
+     - stacked vias
+     - slice_ir_2
+   * - both levels added
+     - 1.75%
+     - 1.75%
+     -
+     - top_signoff_8, slice_ir_2
+   * - top after the ECO
+     - 1.23%
+     - 1.31%
+     - bumps
+     - top_eco_signoff_2
+   * - ECO slice
+     - 0.53%
+     - 0.44%
+     - stacked vias
+     - slice_eco_ir_1
+   * - both levels added after the ECO
+     - 1.76%
+     - 1.75%
+     -
+     - top_eco_signoff_2, slice_eco_ir_1
+   * - top, every M9 strap fed
+     - 0.89%
+     - 0.86%
+     - straps
+     - top_straps_1
+   * - top in release 1.0, at the bumps
+     - 3.05%
+     - 3.11%
+     - bumps
+     - top_ir_bumps_50
+   * - top in release 1.0, every M9 strap fed
      - 1.68%
-     - 0.66%
-     - top_signoff_7, slice_signoff_6
-   * - VSS
      - 1.26%
-     - 0.65%
-     - top_signoff_7, slice_signoff_6
-   * - VDD, both levels added
-     - 2.34%
-     -
-     - top_signoff_7, slice_signoff_6
-   * - VSS, both levels added
-     - 1.90%
-     -
-     - top_signoff_7, slice_signoff_6
+     - straps
+     - top_signoff_7
 
-The top's worst spots are the band rows at the south edge, below M9.
+The top's worst spots are the middle lines of the slices at the ends of
+each rail's bump array, the in-flight macros and the spine cells beside
+them. The slice's are clock buffers below its north edge.
 
-Note that these figures hold only for a chip grid that joins every M9 strap
-of the top over its length. We fed the top's grid from a staggered bump
-array instead, with 32 bumps of 16 um a rail at 50 um, and the top's drop
-rose to 3.05% on VDD and 3.11% on VSS (run top_ir_bumps_50). That is over
-the top's 2% share, and with the slice's 0.66% over the 3% limit as well. No
-bump array that we tried over the present 1.6 um M9 straps meets the share
-(35 um a rail still gives 2.25% and 2.38%). With 4 um M9 straps and bumps
-at 40 um a rail, VSS falls to 1.96% but VDD stays at 2.15% (run
-top_ir_m9_4um_40), and neither change is in the layout (Top static drop fed
-at bump sites, section "Fix"). This is a known limit of the block
-as handed over. The chip team must either feed the top along its M9 straps
-or give us the bump map, so that the grid can be changed and checked against
-it.
-
-Power at the workload is 294.1 mW for the whole block (top_signoff_7) and
-61.35 mW for one slice (slice_signoff_6).
+Power at the workload is 293.7 mW for the whole block (top_signoff_8)
+and 61.35 mW for one slice (slice_signoff_6), at the typical corner. At SS,
+0.63 V, the block draws 289.0 mW, or 459 mA a rail (top_power_ss,
+slice_power_ss).
 
 Port budgets
 ------------

@@ -124,7 +124,7 @@ picture-top: runs/wqs_top_place.png runs/wqs_top_route.png
 # M9 straps, the slice's at the stacked vias that the top places over its pins. Sign-off compares the committed
 # tables with these ([[rebuilt]]), and make update-power-tables copies them over the committed ones.
 POWER_DIR = $(BUILD)/power
-.PHONY: power-tables update-power-tables grid-check-top
+.PHONY: power-tables update-power-tables grid-check-top ir-straps-top
 
 $(POWER_DIR)/wqs_top_power.toml: $(TOP_DIR)/6_final.def flow/top/bump_sources.py
 	@mkdir -p $(@D)
@@ -146,3 +146,12 @@ grid-check-top: $(TOP_DIR)/6_final.def
 	signoff run $(TOP_SIGNOFF) --only grid -D top_def=$(TOP_DIR)/5_1_global_route.def \
 	  --out $(BUILD)/signoff/wqs_top_global -j $(SIGNOFF_RUN_JOBS)
 	signoff run $(TOP_SIGNOFF) --only power,ir,grid --out $(BUILD)/signoff/wqs_top_grid -j $(SIGNOFF_RUN_JOBS)
+
+# For comparison only: the top's drop with every M9 strap fed over its whole length, as release 1.0 was judged.
+# The configuration is the top's without its bump table.
+ir-straps-top: $(TOP_DIR)/6_final.def
+	@mkdir -p $(BUILD)/signoff
+	sed -e 's|^include = .*|include = "signoff/wqs_top.limits.toml"|' -e '/^\[\[rebuilt\]\]/,/^built = /d' \
+	  $(TOP_SIGNOFF) > $(BUILD)/signoff/wqs_top_straps.toml
+	signoff run $(BUILD)/signoff/wqs_top_straps.toml --only power,ir --out $(BUILD)/signoff/wqs_top_straps \
+	  -j $(SIGNOFF_RUN_JOBS)

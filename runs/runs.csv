@@ -66,3 +66,23 @@ make_signoff_3,all,whole make signoff from a clean checkout of f799869 (PASS at 
 handoff_3,all,"make handoff handoff-eco on the layouts of make_signoff_3 (all four folders pass the hand-off check)",-,-,-,-,-,-,make_signoff_3.rst
 release_1_0,all,"make signoff with --release from a clean checkout of 71bb584 (SIGNOFF PASS at all four configurations with the record check; every own check passes; 2 h 31 min)",+24.4 (flat after the ECO),0,+7.9 (ECO slice),-,"0 router, 0 deck",-,release_1_0.rst
 handoff_4,all,"make handoff handoff-eco in the clone of release_1_0 (all four folders pass; manifests equal to handoff_3)",-,-,-,-,-,-,release_1_0.rst
+grid_1,wqs_top,grid estimate (1.0 grid rebuilt on the 1.0 layout; bumps 3.13% VDD 3.19% VSS),-,-,-,-,-,-,top_grid_bumps.rst
+grid_2,wqs_top,grid estimate (M9 4.4 um; bumps 2.36% 2.21%),-,-,-,-,-,-,top_grid_bumps.rst
+grid_3,wqs_top,grid estimate (M9 4.4 um and M8 1.16 um; bumps 2.07% 1.82%),-,-,-,-,-,-,top_grid_bumps.rst
+grid_4,wqs_top,grid estimate (M8 every 1.08 um and band straps; bumps 1.48% 1.51%),-,-,-,-,-,-,top_grid_bumps.rst
+grid_5,wqs_top,grid estimate (M9 on the bumps and M8 in pairs; bumps 1.84% 1.99%),-,-,-,-,-,-,top_grid_bumps.rst
+grid_6,wqs_top,grid estimate (M9 4.0 um on the bumps and M8 every 1.08 um; bumps 1.22% 1.31%),-,-,-,-,-,-,top_grid_bumps.rst
+grid_7,wqs_top,grid estimate (M9 3.8 um; bumps 1.24% 1.34%),-,-,-,-,-,-,top_grid_bumps.rst
+grid_8,wqs_top,grid estimate (seven cuts a level: the grid of 1.1; bumps 1.25% 1.35%),-,-,-,-,-,-,top_grid_bumps.rst
+top_power_ss,wqs_top,power at SS (--only power; 291.6 mW with each slice at 61.35 mW),-,-,-,-,-,-,top_grid_bumps.rst
+slice_power_ss,wqs_slice,power at SS (--only power; 60.68 mW),-,-,-,-,-,-,top_grid_bumps.rst
+top_grid_1,wqs_top,layout from the grid stage with the bump-fed grid (3d2ae4f),+52.6 (extraction),0,+9.6 (extraction),"0 congested gcells; first routes 3,889 tracks, then 0",0 router,"34,274 cells",top_grid_bumps.rst
+top_grid_check_1,wqs_top,"grid, power and IR at global route (grid PASS; power and IR cannot run: no routed net)",-,-,-,-,-,-,top_grid_bumps.rst
+top_grid_check_2,wqs_top,"grid at global route, then power, IR and grid routed (PASS; bumps 1.22% VDD 1.31% VSS)",-,-,-,-,-,-,top_grid_bumps.rst
+top_signoff_8,wqs_top,sign-off with --record on the bump-fed grid (PASS 30 checks),+63.1,0,+9.4,0 congested gcells,"0 router, 0 deck (M8.S.8 new among stock classes)","34,274 cells, 5,998.1 um2",top_grid_bumps.rst
+slice_ir_2,wqs_slice,"power, IR and feed table at the new grid's vias (PASS; 0.52% VDD 0.44% VSS)",-,-,-,-,-,-,top_grid_bumps.rst
+top_straps_1,wqs_top,"power and IR fed along every M9 strap, for comparison (0.89% VDD 0.86% VSS)",-,-,-,-,-,-,top_grid_bumps.rst
+flat_timing_8,flat,flat timing on the bump-fed grid (every budget closed),+52.6,0,+9.6,-,-,-,top_grid_bumps.rst
+top_eco_signoff_2,wqs_top-eco,sign-off with --record on the bump-fed grid (PASS 31 checks),+63.1,0,+9.4,0 congested gcells,"0 router, 0 deck","34,274 cells, 5,998.1 um2",top_grid_bumps.rst
+slice_eco_ir_1,wqs_slice-eco,"power, IR and feed table at the new grid's vias (PASS; 0.53% VDD 0.44% VSS)",-,-,-,-,-,-,top_grid_bumps.rst
+flat_eco_3,flat,flat timing after the ECO on the bump-fed grid (every budget closed),+24.4,0,+9.6,-,-,-,top_grid_bumps.rst

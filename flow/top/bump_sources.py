@@ -3,7 +3,6 @@ import math
 import re
 import sys
 
-
 parser = argparse.ArgumentParser(description="Feed points of the top's supply nets at a bump array over the die")
 parser.add_argument("def_file", help="routed DEF of the top")
 parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of one rail, um")
