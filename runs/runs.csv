@@ -86,3 +86,6 @@ flat_timing_8,flat,flat timing on the bump-fed grid (every budget closed),+52.6,
 top_eco_signoff_2,wqs_top-eco,sign-off with --record on the bump-fed grid (PASS 31 checks),+63.1,0,+9.4,0 congested gcells,"0 router, 0 deck","34,274 cells, 5,998.1 um2",top_grid_bumps.rst
 slice_eco_ir_1,wqs_slice-eco,"power, IR and feed table at the new grid's vias (PASS; 0.53% VDD 0.44% VSS)",-,-,-,-,-,-,top_grid_bumps.rst
 flat_eco_3,flat,flat timing after the ECO on the bump-fed grid (every budget closed),+24.4,0,+9.6,-,-,-,top_grid_bumps.rst
+handoff_5,all,"make handoff handoff-eco on the bump-fed grid in the working build (all four folders pass)",-,-,-,-,-,-,release_1_1.rst
+release_1_1,all,"make signoff with --release from a clean checkout of 5c8a793 (SIGNOFF PASS at all four configurations with the record and rebuilt checks; every own check passes; 2 h 30 min)",+24.4 (flat after the ECO),0,+7.9 (ECO slice),-,"0 router, 0 deck",-,release_1_1.rst
+handoff_6,all,"make handoff handoff-eco in the clone of release_1_1 (all four folders pass; manifests equal to handoff_5)",-,-,-,-,-,-,release_1_1.rst

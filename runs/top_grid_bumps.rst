@@ -197,7 +197,8 @@ so nothing is lost. In top_grid_check_2 all three passed:
 Power was 293.7 mW (294.1 mW in release 1.0). The drop map
 (``flow/top/drop_map.py`` on ``ir/VDD.voltage.csv`` and
 ``ir/VSS.voltage.csv``), one line for each slice or macro and for each
-2 um square elsewhere, first 12 of 20:
+2 um square elsewhere, the worst 20 of each rail; top_signoff_8 gave the
+same points:
 
 .. code-block:: text
 
@@ -213,6 +214,14 @@ Power was 293.7 mW (294.1 mW in release 1.0). The drop map
    VDD    0.953%   6.67  spine              194.89    66.96  FILLER_246_3603
    VDD    0.935%   6.55  in-flight macro    211.11   152.16  u_inflight1.u_macro
    VDD    0.935%   6.54  band               400.81     0.54  FILLER_1_7417
+   VDD    0.934%   6.54  band               401.00     0.54  FILLER_0_7420
+   VDD    0.914%   6.39  in-flight macro    211.11    54.96  u_inflight3.u_macro
+   VDD    0.906%   6.34  band               398.87     0.54  FILLER_1_7381
+   VDD    0.886%   6.20  spine              195.88   137.16  FILLER_505_3622
+   VDD    0.878%   6.15  spine              194.94   137.16  FILLER_506_3604
+   VDD    0.864%   6.05  band               403.25     0.54  FILLER_0_7462
+   VDD    0.784%   5.49  band               396.87     0.54  FILLER_1_7344
+   VDD    0.761%   5.33  spine              196.18    51.84  PHY_EDGE_ROW_190_2_Right_1579
    VSS    1.314%   9.20  in-flight macro    211.11    54.96  u_inflight3.u_macro
    VSS    1.295%   9.07  slice               89.40    47.52  u_slice2
    VSS    1.223%   8.56  in-flight macro    211.11   152.16  u_inflight1.u_macro
@@ -225,6 +234,14 @@ Power was 293.7 mW (294.1 mW in release 1.0). The drop map
    VSS    1.027%   7.19  spine              195.70   163.89  FILLER_604_3618
    VSS    1.021%   7.15  in-flight macro    202.47   152.16  u_inflight0.u_macro
    VSS    0.945%   6.61  spine              194.99   163.89  FILLER_605_3605
+   VSS    0.901%   6.30  band                13.12     0.81  FILLER_1_237
+   VSS    0.900%   6.30  band                12.85     0.81  FILLER_2_232
+   VSS    0.875%   6.12  band                15.04     0.81  output4398
+   VSS    0.847%   5.93  band                10.99     0.81  FILLER_1_198
+   VSS    0.788%   5.51  spine              219.89    56.97  clkbuf_leaf_12_clk
+   VSS    0.772%   5.40  spine              195.37    61.83  FILLER_226_3612
+   VSS    0.769%   5.38  band                17.14     0.81  FILLER_1_312
+   VSS    0.768%   5.37  spine              194.94    61.83  FILLER_226_3604
 
 Causes, from the positions:
 
