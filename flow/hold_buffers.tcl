@@ -34,7 +34,55 @@ proc net_kinds {net} {
     return [lsort -unique $kinds]
 }
 
+# STRING SOURCE
+# The ports, and the slices' outputs, whose nets reach the head of a string of hold buffers through gates
+# alone, up to three levels back and through no register or other block.
+proc driver_of {net} {
+    set output [$net getFirstOutput]
+    expr {$output eq "NULL" ? "" : [$output getInst]}
+}
+
+proc source_ports {net levels} {
+    set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+    set driver [driver_of $net]
+    if {$driver eq "" || $levels == 0} {
+        return $ports
+    }
+    set master [$driver getMaster]
+    if {[$master getName] eq "wqs_slice"} {
+        return [linsert $ports 0 slice]
+    }
+    if {[$master isBlock] || [string match SDFH* [$master getName]]} {
+        return $ports
+    }
+    if {![string match hold* [$driver getName]]} {
+        incr levels -1
+    }
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend ports {*}[source_ports [$iterm getNet] $levels]
+        }
+    }
+    return $ports
+}
+
+proc string_source {inst} {
+    set sources [source_ports [[$inst findITerm A] getNet] 3]
+    foreach source $sources {
+        if {[string match client_* $source]} {
+            return client
+        }
+    }
+    if {"slice" in $sources} {
+        return slice
+    }
+    return ""
+}
+
 # COUNTS
+# Each hold buffer is charged to one class: a string fed from a client input or a slice output through gates
+# alone, or else what its string ends on.
+set classes [dict create]
 set cells 0
 set cell_area 0.0
 set hold_area 0.0
@@ -76,6 +124,20 @@ foreach inst [$block getInsts] {
         }
     }
     dict incr ends [join [lsort -unique $reached] +]
+    set source [string_source $inst]
+    if {$source eq "client"} {
+        dict incr classes "client input"
+    } elseif {$source eq "slice"} {
+        dict incr classes "slice output"
+    } elseif {"SI" in $reached} {
+        dict incr classes "scan input"
+    } elseif {"macro" in $reached} {
+        dict incr classes "memory or slice pin"
+    } elseif {"D" in $reached} {
+        dict incr classes "D"
+    } else {
+        dict incr classes "other cell"
+    }
 }
 
 # REPORT
@@ -87,4 +149,7 @@ foreach kind [lsort [dict keys $direct]] {
 }
 foreach kind [lsort [dict keys $ends]] {
     puts "hold_buffers: serves $kind [dict get $ends $kind]"
+}
+foreach class [lsort [dict keys $classes]] {
+    puts "hold_buffers: class $class [dict get $classes $class]"
 }

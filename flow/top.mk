@@ -155,3 +155,19 @@ ir-straps-top: $(TOP_DIR)/6_final.def
 	  $(TOP_SIGNOFF) > $(BUILD)/signoff/wqs_top_straps.toml
 	signoff run $(BUILD)/signoff/wqs_top_straps.toml --only power,ir --out $(BUILD)/signoff/wqs_top_straps \
 	  -j $(SIGNOFF_RUN_JOBS)
+
+# HOLD BUDGET
+# The routed top's clock arrivals by class of sink at each corner, and the hold budget at FF of every client
+# input bit and of each class of endpoint under 60 ps.
+HOLD_BUDGET_DIR = $(TOP_DIR)/reports/hold_budget
+.PHONY: hold-budget-top
+hold-budget-top: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef
+	@mkdir -p $(HOLD_BUDGET_DIR)
+	for corner in slow typical fast; do \
+	  BUDGET_CORNER=$$corner BUDGET_DIR=$(HOLD_BUDGET_DIR) BUDGET_DB=$(TOP_DIR)/6_final.odb \
+	  BUDGET_SPEF=$(TOP_DIR)/6_final.spef BUILD_DIR=$(TOP_DIR) SLICE_VIEWS=$(SLICE_VIEWS) \
+	  $(LAYOUT) flow/top/hold_budget.tcl > $(TOP_DIR)/logs/hold_budget_$$corner.log 2>&1 \
+	    || { tail -5 $(TOP_DIR)/logs/hold_budget_$$corner.log; exit 1; }; \
+	  grep '^hold_budget: ' $(TOP_DIR)/logs/hold_budget_$$corner.log; \
+	done
+	$(PYTHON) flow/top/hold_budget.py $(HOLD_BUDGET_DIR)/client.json $(HOLD_BUDGET_DIR)/endpoints.json

@@ -47,7 +47,10 @@ puts "route: [report_entries $build/reports/congestion.rpt] congested gcells aft
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup_margin 0 -hold_margin 10
+repair_timing -setup -setup_margin 0
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10
+set_dont_use $kit_dont_use
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
