@@ -551,3 +551,82 @@ ends clear the M8 straps by 0.24 um, so every stacked via is whole; no new
 via stands in the channel, and the band straps lie outside the fabric pins;
 the load table, the sheet and via resistances, the 165 V8 cuts and the
 spine's rail drop.
+
+Review of the top's clock tree for hold
+---------------------------------------
+
+The tree of release 1.2 was reviewed by one reviewer who had no part in it
+and was given the requirements, the section Clock tree of the top
+floorplan, the clock section of the integration notes, the CTS script and
+the top's constraints, with the arrivals and budgets of the trial runs. The
+review ran after the first routed trial of the tree (top_tree_12), not
+before it. The reviewer worked the port-skew window at both corners and in
+flat timing, the client input budget at the latest port register, the
+memory paths, the slices' fabric and link budgets and the slice balance.
+Rows CK1 to CK6 are the findings. None of them changed the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - CK1
+     - The slice balance is made at SS, but a slice's own tree is
+       relatively slower at FF, so the slices end up 5 ps after the top's
+       mean at FF, against 8 ps before it in 1.1. The fabric inputs, which
+       have a minimum delay of 0 and are held out of repair, lose that
+       margin.
+     - medium
+     - No change. Balancing the slices earlier gives the hold back to the
+       slices' link outputs, which then need hold buffers again (733 in
+       1.1 against 444). The fabric inputs keep 8.1 ps of hold at FF in
+       flat timing and sign-off, and flat timing fails on any negative
+       slack. The floorplan now gives both corners.
+     - flat_timing_9, top_signoff_10
+   * - CK2
+     - The memories' clock was described as one stage ahead of the
+       registers; the buffer is fed two stages up and runs 46 ps ahead at
+       SS, and the setup figure given was from another tree.
+     - low
+     - The floorplan and the script now say two stages, 48 ps at SS and
+       27 ps at FF on the routed top, and 175 ps of setup at SS, marked as
+       an estimate.
+     - top_hold_1
+   * - CK3
+     - The client budget was argued at the port registers' mean, but they
+       spread over about 20 ps, and the latest is still after the mean,
+       where the pull gains less.
+     - low
+     - The floorplan now states the budget at the latest register and why a
+       few bits keep one hold buffer (90 in all).
+     - top_hold_1
+   * - CK4
+     - The run record that the floorplan cites did not exist yet.
+     - low
+     - Written, with the run table's rows.
+     - ``runs/top_hold_buffers.rst``
+   * - CK5
+     - The integration notes still gave the arrivals of the old tree.
+     - low
+     - Updated from the routed top of this release, at every corner.
+     - top_hold_1
+   * - CK6
+     - The 1.1 figures quoted beside the new ones came from different
+       stages and parasitics, so the change in the slices' offset could not
+       be read from them.
+     - low
+     - Both trees are now measured by the same script on the routed,
+       extracted layout, one corner a session.
+     - top_hold_1, top_hold_0
+
+The reviewer also found these sound: every port register within the
+window at both corners and in flat timing; the top's mean against its
+three register groups; the client input setup with the delay cell (about
+97 ps at SS) and its load; memory input and output hold and setup; the
+slices' fabric, link and scan budgets, for the ECO slice too; the new clock
+buffers kept out of repair, the delay cells LVT, and the fabric nets still
+held out of repair.

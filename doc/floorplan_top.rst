@@ -535,6 +535,79 @@ repairs setup. Paths through the slices' pass-through pins (fabric and
 scan) can meet only within the slice's budget, so repair closes the other
 ends rather than stopping at the worst one.
 
+Clock tree
+----------
+
+The clock enters on M5 at the middle of the south edge, and the tree builder
+puts its root buffer at the middle of the spine. From there one branch feeds
+the four slice clock pins and the other the top's registers. The tree is
+balanced against the insertion delay of the slices' timing views, about
+250 ps at SS from a slice's pin to the mean of its registers, so the top's
+registers cannot be clocked much before the slices' pin arrival plus that
+delay. The four fanout-1 buffers at the head of the register branch
+(``clkbuf_1_0_0_clk`` to ``clkbuf_4_0_0_clk``) are that wait: they add
+about 65 ps at FF between the root and the first fork. The top's registers
+then stand about 400 ps from ``clk`` at SS and 235 ps at FF.
+
+The port budgets count from the mean arrival of the registers. An input's
+minimum delay of 0 therefore launches at the early arrival of the reference
+register, while the port register captures at its own late arrival. The
+timer credits no common path between the two, so the full spread of the
+early and late derates, 10% of the insertion delay, counts against the
+port's hold: about 24 ps at FF. Uncertainty adds 8 ps and the flop's hold
+time 3 to 6 ps. A client request bit has 23 to 45 ps of path from the pin
+to each of the four FIFO entries of its port (port buffer, wire and the
+entry's reset gate), so most bits miss hold by up to 25 ps before repair,
+and the repair's 10 ps margin comes on top. This budget is measured bit by
+bit in ``runs/top_hold_buffers.rst``.
+
+The client port registers spread over about 20 ps at FF, so the pull
+below gains less at the latest of them than at their mean. On the routed
+top the latest port register is 5 ps after the mean at FF. The budget is
+therefore met at that register by the delay cell of the next step, and the
+few bits that still fall under the repair's margin there keep one hold
+buffer each.
+
+The tree is built for these sinks in four steps, all in the CTS stage:
+
+- Client port registers. The four clock gates of each client port's request
+  FIFO get a BUFx12f of their own, fed from the net one stage above their
+  leaf buffer's input, so the port registers are clocked one buffer stage
+  early: 15 ps ahead of the mean at SS and 10 ps at FF on the routed top,
+  and at most 20 ps at SS. A pull measured at
+  FF grows at SS, so it is sized at SS against the window of 55.6 ps (5% of
+  the period) that the port registers must keep. A pull of two stages put
+  them up to 47 ps ahead of the top's mean at SS and about 54 ps ahead of
+  the flat mean, too near the window, so one stage is used.
+- Client input buffers. The port buffer of every client input is the kit's
+  HB4xp67 delay cell in place of a buffer. One cell per bit delays all four
+  entries by about 24 ps at FF, and the client inputs keep about 100 ps of
+  setup at SS.
+- Memories. Each in-flight memory's clock buffer is fed from the net two
+  stages above its nearest leaf buffer's input, so the memory is clocked
+  about two buffer stages ahead of the registers that write it: 48 ps at SS
+  and 27 ps at FF on the routed top. A memory input needs 50 ps of hold, and
+  the memory inputs keep 175 ps of setup at SS (an estimate, since the
+  memory's views are typical only).
+- Slices. After the tree, each slice clock pin is delayed by BUFx2 or BUFx4
+  buffers, one at a time and each of the size that comes closest, until no
+  buffer brings the mean of the slice's registers nearer the mean of the
+  top's registers at SS. The slices may not be clocked later than that: the
+  fabric inputs have a minimum delay of 0 and are held out of hold repair,
+  and a run that balanced the slices 10 ps later failed hold on them. The
+  balance is made at SS, and a slice's own tree is relatively slower at FF:
+  on the routed top the slices' registers are 3 ps before the top's mean at
+  SS and 5 ps after it at FF, against 13 and 8 ps before it in release 1.1.
+  The fabric inputs then keep 8.1 ps of hold at FF in flat timing, the
+  worst hold of the design.
+
+Hold repair at CTS and at global route may use the kit's delay cells
+HB1xp67 to HB4xp67 besides buffers. At FF an HB4xp67 gives 349 ps of delay
+per um2 and 179 ps per nW of leakage, against 162 and 16 for a BUFx2, and
+the delay of three BUFx2 in 47% of their area. Its pins are on M1 like
+those of BUFx2, of the same width, with the output pin about 70% of
+BUFx2's in area. Everywhere else the xp sizes stay barred.
+
 Open items
 ----------
 

@@ -12,7 +12,9 @@ run release_1_0) rebuilt these layouts byte for byte and signed them off. In the
 are stitched again by clock leaf after the clock tree, each slice's clock
 pin is delayed at the top so that its registers are clocked with the top's,
 and the slice's IR drop is fed at the via stacks that the top places over
-it.
+it. The top's clock tree was built again for release 1.2 (run
+top_signoff_10), and the sections Clock and Port budgets give the figures of
+that top with their runs; the slice is unchanged.
 
 What is handed over
 -------------------
@@ -174,20 +176,30 @@ the spine to the top's registers, the four in-flight memories and the four
 slice clock pins.
 
 The slice's budgets count from the mean clock arrival at its registers, so
-the top's tree is balanced to that mean and not to the slice's latest
-register. Each slice's timing view carries the mean arrival of its
-registers, and after the tree is built the top delays each slice clock pin
-by BUFx4 buffers until that mean lies within half a buffer of the mean of
-the top's registers at SS. Every slice took two buffers. The derivation and
-the figures before the change are in Flat timing after the scan restitch,
-and the slices' clock balance, section "Fix".
+each slice clock pin is delayed by BUFx2 or BUFx4 buffers until the mean of
+the slice's registers is as near the mean of the top's registers at SS as a
+buffer can bring it. Two sinks are clocked early on purpose, and the chip
+must keep them so:
 
-We measured the insertion delay on the routed top with one corner loaded a
-session (run handoff_2, the clock reports of ``make handoff``). The clock
-starts with an ideal edge at ``clk``, as in the timing models, and the
-derates are included. The chip's own driver and slew at the pin come on
-top. The slice clock pin arrivals include the two delay buffers of each
-slice.
+- The client port registers (the request FIFO entries, behind their clock
+  gates) are clocked a buffer stage before the other registers. The client
+  inputs' minimum delay of 0 counts from the mean, and the port registers
+  need that lead, with the delay cell that each client input's port buffer
+  is, to meet hold at FF. They stay within 21 ps of the mean at SS, inside
+  the 55.6 ps window.
+- The in-flight memories are clocked about two buffer stages before the
+  registers, because a memory input needs 50 ps of hold.
+
+The chip's clock must therefore reach ``clk`` as one clock with the same
+edge for every sink inside the block. Any skew that the chip adds between
+the client mesh stops and ``clk`` comes out of the client inputs' hold
+margin, which is 12.5 ps at the worst client input bit at FF before the
+repair's cells on it.
+
+We measured the insertion delay on the routed top of this release with one
+corner loaded a session (run top_hold_1, ``make hold-budget-top``). The
+clock starts with an ideal edge at ``clk`` and the port's driving cell,
+arrivals are midway between early and late, and the derates are included.
 
 .. list-table::
    :header-rows: 1
@@ -197,33 +209,48 @@ slice.
      - SS
      - TT
      - FF
-   * - top registers (9,151), mean
-     - 392.3
-     - 293.3
-     - 236.2
-   * - top registers, earliest to latest
-     - 356.4 to 440.8
-     - 266.0 to 326.1
-     - 213.2 to 260.4
-   * - in-flight memories (8), mean
-     - 408.3
-     - 304.1
-     - 244.1
-   * - slice clock pins, mean of each
-     - 137.8 to 139.9
-     - 104.2 to 107.4
-     - 84.3 to 87.9
+   * - top registers (9,147), mean
+     - 385.8
+     - 282.8
+     - 224.3
+   * - client port registers (3,016), mean and range
+     - 371.2 (365.8 to 390.1)
+     - 270.9 (266.0 to 287.7)
+     - 214.2 (209.5 to 229.3)
+   * - response FIFO registers (3,232), mean and range
+     - 395.9 (381.9 to 410.2)
+     - 291.1 (280.5 to 301.6)
+     - 231.4 (222.2 to 240.7)
+   * - other top registers (2,899), mean and range
+     - 389.7 (377.5 to 409.2)
+     - 286.1 (277.9 to 296.8)
+     - 226.9 (220.0 to 232.9)
+   * - clock gates (80), mean
+     - 334.5
+     - 245.3
+     - 194.5
+   * - in-flight memories (8 clock pins), mean
+     - 337.7
+     - 248.8
+     - 197.7
+   * - slice clock pins, mean
+     - 132.4
+     - 97.2
+     - 76.8
    * - inside a slice, its registers (4,961) from its pin, mean
      - 250.5
      - 188.0
      - 152.4
 
-With ``set_driving_cell`` on ``clk``, as at sign-off, the mean at the top's
-registers at SS is 419.6 ps, and the means of the four slices' registers are
-419.2 to 421.3 ps (run flat_timing_7). In the same run the port registers
-of every scope lie within 34.6 ps of the register nearest the scope's mean,
-against a limit of
-55.6 ps (5% of the period).
+The slices' registers thus lie 2.9 ps before the top's mean at SS and
+4.9 ps after it at FF. Release 1.1 had them 13.2 ps and 8.4 ps before it,
+its client port registers 1.8 and 0.6 ps after it, and its memories 16.6
+and 10.3 ps after it (run top_hold_0, the same script on the routed top of
+1.1).
+
+In flat timing with sign-off's constraints (run flat_timing_9) the port
+registers of every scope lie within 33.8 ps of the register nearest the
+scope's mean at SS, against a limit of 55.6 ps (5% of the period).
 
 Reset
 -----
@@ -370,7 +397,7 @@ and take the outputs with the same margin.
 
 Each slice has budgets of its own, derived in Slice outline and budgets,
 section "Port budgets". Measured at SS in the four placed contexts, every
-group closes in both modes (run flat_timing_7). The hand-off file
+group closes in both modes (run flat_timing_9, release 1.2's top). The hand-off file
 ``wqs_slice_budgets.csv`` gives each group's budgets and worst use in both
 modes, and ``_func.csv`` and ``_shift.csv`` give one mode each.
 
@@ -387,48 +414,48 @@ modes, and ``_func.csv`` and ``_shift.csv`` give one mode each.
    * - ``link_req_*``
      - input
      - 500
-     - 166.4 (``u_slice2``)
+     - 183.9 (``u_slice2``)
      - 1,000
-     - 166.4
+     - 183.9
    * - ``link_rsp_*``, ``link_ready``
      - output
      - 500
-     - 298.1 (``u_slice2``)
+     - 295.9 (``u_slice2``)
      - 1,000
-     - 298.1
+     - 295.9
    * - ``rst_n``
      - input
      - 500
-     - 104.9 (``u_slice3``)
+     - 90.4 (``u_slice3``)
      - 1,000
-     - 104.9
+     - 90.4
    * - ``fabric_n_*``, ``fabric_s_credit``
      - input
      - 620
-     - 588.0 (``u_slice1``)
+     - 601.6 (``u_slice1``)
      - 1,000
-     - 533.0
+     - 546.6
    * - ``fabric_s_*``, ``fabric_n_credit``
      - output
      - 620
-     - 596.6 (``u_slice3``)
+     - 598.7 (``u_slice2``)
      - 1,000
-     - 541.6
+     - 543.7
    * - ``scan_in*``
      - input
      - 750
-     - 625.1 (``u_slice0``)
+     - 620.8 (``u_slice0``)
      - 1,000
-     - 625.1
+     - 620.8
    * - ``scan_out*``
      - output
      - 750
-     - 716.0 (``u_slice0``)
+     - 707.1 (``u_slice1``)
      - 1,000
-     - 716.0
+     - 707.1
 
-The fabric groups have the least margin in functional mode, 32.0 ps on the
-inputs and 23.4 ps on the outputs. They move with any offset between the
+The fabric groups have the least margin in functional mode, 18.4 ps on the
+inputs and 21.3 ps on the outputs. They move with any offset between the
 mean clock of the slices and that of the top, so a top whose tree is built
 again must be balanced again as described under Clock.
 

@@ -89,3 +89,21 @@ flat_eco_3,flat,flat timing after the ECO on the bump-fed grid (every budget clo
 handoff_5,all,"make handoff handoff-eco on the bump-fed grid in the working build (all four folders pass)",-,-,-,-,-,-,release_1_1.rst
 release_1_1,all,"make signoff with --release from a clean checkout of 5c8a793 (SIGNOFF PASS at all four configurations with the record and rebuilt checks; every own check passes; 2 h 30 min)",+24.4 (flat after the ECO),0,+7.9 (ECO slice),-,"0 router, 0 deck",-,release_1_1.rst
 handoff_6,all,"make handoff handoff-eco in the clone of release_1_1 (all four folders pass; manifests equal to handoff_5)",-,-,-,-,-,-,release_1_1.rst
+top_hold_0,wqs_top,"clock arrivals and hold budget at FF on the routed top of release 1.1 (672 of 728 client bits carry hold buffers; client inputs 1,743 of 3,244 hold buffers)",+63.1,0,+9.4,-,-,"34,274 cells, 5,998.1 um2",top_hold_buffers.rst
+top_tree_1,wqs_top,"CTS with the client gates moved onto their leaf's input net (2,988 hold buffers at CTS; every register later)",+4.9 (CTS),0,+10.0 (CTS),-,-,-,top_hold_buffers.rst
+top_tree_2,wqs_top,"global route, client gates on their own buffer one stage early (3,020 hold buffers)",+20.8,0,+10.0,0 congested gcells,-,"5,975.4 um2",top_hold_buffers.rst
+top_tree_3,wqs_top,"global route, as 2 with LVT port buffers, delay cells in hold repair, memories at the leaf (2,394)",+24.6,0,+10.1,0 congested gcells,-,"5,874.0 um2",top_hold_buffers.rst
+top_tree_4,wqs_top,"global route, as 3 with the response FIFO gates one stage early (2,160)",+2.9,0,+10.3,0 congested gcells,-,"5,870.6 um2",top_hold_buffers.rst
+top_tree_5,wqs_top,"global route, as 4 with the client gates two stages early (1,859; port registers 47 ps early at SS, too near the window)",+31.4,0,+10.1,0 congested gcells,-,"5,843.5 um2",top_hold_buffers.rst
+top_tree_6,wqs_top,"global route, as 4 with HB4xp67 client input buffers (1,036)",+11.6,0,+10.0,0 congested gcells,-,"5,823.0 um2",top_hold_buffers.rst
+top_tree_7,wqs_top,"global route, as 6 without the response FIFO pull (1,059)",+29.4,0,+10.0,0 congested gcells,-,"5,819.1 um2",top_hold_buffers.rst
+top_tree_8,wqs_top,"global route, slices balanced to the link registers (failed: script fault left the slices 65 ps early)",+3.3,0,+10.1,0 congested gcells,-,"5,836.9 um2",top_hold_buffers.rst
+top_tree_9,wqs_top,"global route, slices balanced later (failed: hold -15.1 ps at CTS on fabric_s_credit, held out of repair)",+48.4,0,+0.6,0 congested gcells,-,"5,807.4 um2",top_hold_buffers.rst
+top_tree_10,wqs_top,"global route, as 7 with the memories two stages early (742; slices 15 ps apart)",+17.0,0,+10.1,0 congested gcells,-,"5,797.2 um2",top_hold_buffers.rst
+top_tree_11,wqs_top,"global route, as 10 with the response FIFO pull (882)",+8.0,0,+10.0,0 congested gcells,-,"5,818.0 um2",top_hold_buffers.rst
+top_tree_12,wqs_top,"global route, as 10 with slice delay buffers of the closer size (813)",+24.6,0,+10.0,0 congested gcells,-,"5,819.2 um2",top_hold_buffers.rst
+top_route_11,wqs_top,"routed top of top_tree_12 in the working build (813 hold buffers, 0 router violations)",+38.6 (extracted),0,+8.1 (extracted),0 congested gcells,0 router,"32,099 cells, 5,819.2 um2",top_hold_buffers.rst
+flat_timing_9,flat,flat timing on the new tree (every budget closed; port registers within 33.8 ps at SS),+38.6,0,+8.1,-,-,-,top_hold_buffers.rst
+top_signoff_9,wqs_top,sign-off of top_route_11 (FAIL on record alone: cell area and wire length moved from the recorded 1.1 figures),+51.6,0,+8.1,-,"0 router, 0 deck",-,top_hold_buffers.rst
+top_hold_1,wqs_top,"clock arrivals and hold budget at FF on top_route_11 (44 of 728 client bits carry one hold buffer; 813 hold buffers)",+51.6,0,+8.1,-,-,"32,099 cells, 5,819.2 um2",top_hold_buffers.rst
+top_signoff_10,wqs_top,sign-off with --record of top_route_11 (PASS 30 checks; drop 1.22% VDD 1.31% VSS),+51.6,0,+8.1,0 congested gcells,"0 router, 0 deck","32,099 cells, 5,819.2 um2",top_hold_buffers.rst
