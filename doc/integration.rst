@@ -249,8 +249,8 @@ and 10.3 ps after it (run top_hold_0, the same script on the routed top of
 1.1).
 
 In flat timing with sign-off's constraints (run flat_timing_9) the port
-registers of every scope lie within 33.8 ps of the register nearest the
-scope's mean at SS, against a limit of 55.6 ps (5% of the period).
+registers of every scope lie within 34.6 ps of the register nearest the
+scope's mean at SS (33.8 ps at the top's own ports), against a limit of 55.6 ps (5% of the period).
 
 Reset
 -----

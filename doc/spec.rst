@@ -785,10 +785,14 @@ balanced against the insertion delay of each slice, so the X2 and R1
 registers at the top and the S0 and S3 registers of the slices see the same
 clock within the skew of the tree.
 
-The SRAM clock pins, both clocks of each register file included, are hung on
-the register tree as ordinary sinks, so each macro is balanced with the
-registers that drive and capture it. Clock gates are ICG cells behind
-``wqs_clock_gate``.
+Two kinds of sink are clocked early on purpose. The client port registers
+(the request FIFO entries) come a buffer stage before the other registers,
+within the port-skew window, because the client inputs have a minimum delay
+of 0. At the top the SRAM clock pins, both clocks of each register file
+included, come about two buffer stages before the registers that write
+them, because an SRAM input needs 50 ps of hold. Inside a slice each
+SRAM's clock buffer hangs on the net that feeds its nearest leaf buffer.
+Clock gates are ICG cells behind ``wqs_clock_gate``.
 
 
 Test

@@ -107,3 +107,6 @@ flat_timing_9,flat,flat timing on the new tree (every budget closed; port regist
 top_signoff_9,wqs_top,sign-off of top_route_11 (FAIL on record alone: cell area and wire length moved from the recorded 1.1 figures),+51.6,0,+8.1,-,"0 router, 0 deck",-,top_hold_buffers.rst
 top_hold_1,wqs_top,"clock arrivals and hold budget at FF on top_route_11 (44 of 728 client bits carry one hold buffer; 813 hold buffers)",+51.6,0,+8.1,-,-,"32,099 cells, 5,819.2 um2",top_hold_buffers.rst
 top_signoff_10,wqs_top,sign-off with --record of top_route_11 (PASS 30 checks; drop 1.22% VDD 1.31% VSS),+51.6,0,+8.1,0 congested gcells,"0 router, 0 deck","32,099 cells, 5,819.2 um2",top_hold_buffers.rst
+top_eco_signoff_3,wqs_top-eco,sign-off with --record of the new top with the ECO slice (PASS 31 checks; drop 1.23% VDD 1.31% VSS),+51.6,0,+8.9,0 congested gcells,"0 router, 0 deck","32,099 cells, 5,819.2 um2",top_hold_buffers.rst
+flat_eco_4,flat,flat timing of the new top on the ECO slice (every budget closed; fabric in 607.3 and out 593.7 of 620 ps),+24.4,0,+9.7,-,-,-,top_hold_buffers.rst
+handoff_7,all,"make handoff handoff-eco on the new top in the working build (all four folders pass)",-,-,-,-,-,-,top_hold_buffers.rst

@@ -51,15 +51,15 @@ wqs_top-eco,bench_dequeue_latency_cycles,9
 wqs_top-eco,bench_hot_queue_ops_per_cycle,1
 wqs_top-eco,bench_ops_per_cycle,4
 wqs_top-eco,bench_uniform_ops_per_cycle,3.28
-wqs_top-eco,cell_area_um2,5998.11
+wqs_top-eco,cell_area_um2,5819.16
 wqs_top-eco,core_area_um2,78756.5
 wqs_top-eco,die_area_um2,79642.7
 wqs_top-eco,excepted_endpoints,0
 wqs_top-eco,exceptions,1
-wqs_top-eco,hold_slack_ns,0.009394
+wqs_top-eco,hold_slack_ns,0.008937
 wqs_top-eco,period_ns,1.111
-wqs_top-eco,power_mw,295.205
-wqs_top-eco,setup_slack_ns,0.063053
+wqs_top-eco,power_mw,294.254
+wqs_top-eco,setup_slack_ns,0.051594
 wqs_top-eco,synth_cells,26300
 wqs_top-eco,timed_endpoints,41404
-wqs_top-eco,wire_length_um,347169
+wqs_top-eco,wire_length_um,336521

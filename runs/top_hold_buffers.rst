@@ -234,9 +234,9 @@ Before and after
    * - flat setup at SS, hold at FF
      - +52.6, +9.6 ps
      - +38.6, +8.1 ps
-   * - port registers from the flat mean at SS
-     - 34.6 ps
-     - 33.8 ps
+   * - port registers from the flat mean at SS, slices and top
+     - 34.6 ps, 25.2 ps
+     - 34.6 ps, 33.8 ps
    * - SLVT share of the top's cells, of the whole design's
      - 5.8%, 11.5%
      - 4.2%, 11.3%
@@ -246,6 +246,12 @@ Before and after
    * - static drop fed from the bumps, top, VDD and VSS
      - 1.222%, 1.314%
      - 1.222%, 1.310%
+
+With the ECO slice, the same top passes sign-off too (top_eco_signoff_3,
+31 checks, +51.6 ps setup at SS and +8.9 ps hold at FF, 294.3 mW, drop
+1.23% and 1.31%), and flat timing closes every budget (flat_eco_4, +24.4 ps
+and +9.7 ps, fabric inputs 607.3 and outputs 593.7 of 620 ps). ``make
+handoff handoff-eco`` passed on both (handoff_7).
 
 The deck's markers stayed in the 15 classes that stock blocks also break,
 125,061 in the sampled windows against 126,098 in 1.1, and no class is new.
@@ -280,5 +286,7 @@ Failed or not checked
   1.1; top_signoff_10 ran it again with ``--record``.
 - The review of the tree (CK1 to CK6) ran after the first routed trial, not
   before it.
+- Release 1.2 was not made: no clean checkout has run ``make signoff`` on
+  this top. Its figures here come from the working build.
 - The 56 client inputs without a port buffer (unread bits, listed by the
   structure check) have no delay cell and need none.
