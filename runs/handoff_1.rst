@@ -1,7 +1,7 @@
 Hand-off files of the signed-off levels
 =======================================
 
-We ran ``make handoff`` on the layouts that were signed off, slice_route_5
+``make handoff`` ran on the layouts that were signed off, slice_route_5
 and top_route_9, read from the main build folder without writing into it::
 
    make handoff THREADS=2 SLICE_DIR=/var/cache/coonoor-build/wqs_slice \
@@ -58,7 +58,7 @@ Files
 
 The top's abstract is 414.288 x 192.24 um with 2,003 signal pins, exactly
 the netlist's ports (1,171 on M5, 832 on M7), and ``VDD`` and ``VSS`` on
-M9. We ran the pin check once by hand on the slice's abstract too: it is
+M9. The pin check also ran once by hand on the slice's abstract: it is
 170.208 x 86.4 um with the netlist's 463 ports. Each SDC holds one clock,
 the mode's ``scan_en`` value and a reference register on every port delay.
 The top's written func SDC gave the same slack at SS as the project's

@@ -1,8 +1,8 @@
 Sign-off from a clean checkout
 ==============================
 
-We ran ``make signoff`` in a fresh clone of commit f15ef5c, with an empty
-HOME and only the kit's and tools' variables set. It built both levels from
+A clean checkout of commit f15ef5c, with an empty HOME and only the kit's
+and tools' variables set, ran ``make signoff``. It built both levels from
 the RTL to GDS, ran the sign-off command on the slice and then on the top,
 and then the scan shift and four-state runs, flat timing and the target
 checks. It took 29 minutes 48 seconds and every step passed::

@@ -1,8 +1,8 @@
 Sign-off from a clean checkout, frozen levels
 =============================================
 
-We cloned commit 8421d83 into a fresh folder with its own build folder and
-ran the steps of ``make signoff`` there with an empty HOME and only the
+A clean checkout of commit 8421d83, in a new folder with its own build
+folder, ran the steps of ``make signoff`` with an empty HOME and only the
 kit's and tools' variables set. The layouts of both levels were built first
 (``make -j2 signoff-layouts``, about 9 minutes), then the ECO's layout
 stages, and then, after the clone was brought forward to commit 6f03531,

@@ -1,9 +1,9 @@
 Sign-off from a clean checkout, before and after the late change
 ================================================================
 
-We cloned commit f799869 into a new folder on a replaced machine, with an
-empty build folder, an empty HOME and only the kit's and tools' variables
-set, and ran the whole of ``make signoff`` once::
+A clean checkout of commit f799869, in a new folder on a replaced machine
+with an empty build folder, an empty HOME and only the kit's and tools'
+variables set, ran the whole of ``make signoff`` once::
 
    make -j2 signoff SIGNOFF_FLAGS=--record
 

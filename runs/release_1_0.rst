@@ -1,9 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 71bb584. We cloned it into a new folder with an empty
-build folder, an empty HOME and only the kit's and tools' variables set,
-and ran::
+Release 1.0 is commit 71bb584. A clean checkout of it, in a new folder with
+an empty build folder, an empty HOME and only the kit's and tools'
+variables set, ran::
 
    make -j2 signoff SIGNOFF_FLAGS=--release
 

@@ -1,9 +1,9 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 5c8a793. We cloned it into a new folder with an empty
-build folder, an empty HOME and only the kit's and tools' variables set,
-and ran::
+Release 1.1 is commit 5c8a793. A clean checkout of it, in a new folder with
+an empty build folder, an empty HOME and only the kit's and tools'
+variables set, ran::
 
    make -j2 signoff SIGNOFF_FLAGS=--release
 

@@ -184,7 +184,7 @@ Open
 Routed netlists
 ---------------
 
-We ran both targets again on the routed databases, which are now their
+Both targets ran again on the routed databases, which are now their
 inputs (``6_final.odb`` of each level), with the clock trees, hold buffers
 and port buffers in place. The slice is the one routed with the functional
 fabric budget of 620 ps, and the top the one with a reset register of its
@@ -218,7 +218,7 @@ RTL of the top and the netlist of the slice alone.
 Routed top
 ----------
 
-We ran the four-state bench on the routed netlist of the top, with the
+The four-state bench ran on the routed netlist of the top, with the
 routed slice's netlist standing for all four slices and the memories on
 their models, as the scan run of the top does. The netlists were written
 from ``6_final.odb`` of each level in the current build (slice of 11:51,

@@ -1,7 +1,7 @@
 Late change as an ECO on the routed slice
 =========================================
 
-We ran the ECO flow (``make eco-slice`` and the stages after it) on the
+The ECO flow (``make eco-slice`` and the stages after it) ran on the
 frozen routed slice that the normal slice flow built, with the patched RTL of
 ``eco/rtl.patch``. The new netlist differs from the frozen one at 23
 register inputs over the random start states. The proof against the new

@@ -20,9 +20,9 @@ What was run
 
 Four variants of the port buffers, all from the same placement, with the
 tree bounded at 20 ps (``CTS_ARGS``), the tree and extraction on 4
-threads and the router on 8. After each we ran ``signoff run
-signoff/wqs_top.toml --only slack,electrical,routing`` (with ``clocks``
-as well after run 4, which we stopped before it ended).
+threads and the router on 8. After each, ``signoff run
+signoff/wqs_top.toml --only slack,electrical,routing`` ran (with
+``clocks`` as well after run 4, which was stopped before it ended).
 
 - Run 1 had no port buffers. It routed clean and passed slack and routing,
   but failed ``port_buffers``: 556 ports were wired straight to logic,
