@@ -399,7 +399,9 @@ and the spreading drop, 3.6 and 4.1 mV, are within their shares.
 
 On the routed top with this grid, the sign-off reads 1.22% on VDD and 1.31%
 on VSS fed from the bumps (top_signoff_8), and 0.89% and 0.86% fed along
-every M9 strap (top_straps_1). The local drop of the routed top, 6.2 and
+every M9 strap (top_straps_1). On the top of release 1.2, with its new
+clock tree, they read 1.22% and 1.31% (top_signoff_10), and 0.90% and
+0.81% (top_straps_2). The local drop of the routed top, 6.2 and
 6.0 mV at the spine's clock buffers beside the west in-flight macros, is
 0.2 mV over its share on VDD. The new placement put the clock buffer of
 ``u_inflight0`` on the rail one row higher than in release 1.0, where the

@@ -12,9 +12,10 @@ run release_1_0) rebuilt these layouts byte for byte and signed them off. In the
 are stitched again by clock leaf after the clock tree, each slice's clock
 pin is delayed at the top so that its registers are clocked with the top's,
 and the slice's IR drop is fed at the via stacks that the top places over
-it. The top's clock tree was built again for release 1.2 (run
-top_signoff_10), and the sections Clock and Port budgets give the figures of
-that top with their runs; the slice is unchanged.
+it. The top's clock tree was built again for release 1.2 (commit 7914db9,
+run release_1_2, which repeated top_signoff_10), and the sections Clock and
+Port budgets give the figures of that top with their runs; the slice is
+unchanged.
 
 What is handed over
 -------------------
@@ -313,7 +314,7 @@ M8.S.8, which asks 1 um beside any M8 edge of 1 um or more. Sign-off does
 not judge that class, because stock blocks break it too, and a chip deck
 that does will flag every pair of them. Fed along the whole length of every M9 strap
 instead, the top's drop is lower (the straps row below), which no package
-gives and which we record only beside release 1.0.
+gives, so that row serves only for comparison.
 
 Static IR drop is limited to 3% per rail, of which the top takes 2% and
 each slice 1%. Each slice is fed at the stacked vias that the top places
@@ -334,7 +335,7 @@ of its typical view plus 3 mW.
      - 1.22%
      - 1.31%
      - bumps
-     - top_signoff_8
+     - top_signoff_10
    * - slice
      - 0.52%
      - 0.44%
@@ -344,12 +345,12 @@ of its typical view plus 3 mW.
      - 1.75%
      - 1.75%
      -
-     - top_signoff_8, slice_ir_2
+     - top_signoff_10, slice_ir_2
    * - top after the ECO
      - 1.23%
      - 1.31%
      - bumps
-     - top_eco_signoff_2
+     - top_eco_signoff_3
    * - ECO slice
      - 0.53%
      - 0.44%
@@ -359,12 +360,12 @@ of its typical view plus 3 mW.
      - 1.76%
      - 1.75%
      -
-     - top_eco_signoff_2, slice_eco_ir_1
+     - release_1_2 (make targets-eco)
    * - top, every M9 strap fed
-     - 0.89%
-     - 0.86%
+     - 0.90%
+     - 0.81%
      - straps
-     - top_straps_1
+     - top_straps_2
    * - top in release 1.0, at the bumps
      - 3.05%
      - 3.11%
@@ -380,9 +381,9 @@ The top's worst spots are the middle lines of the slices at the ends of
 each rail's bump array, the in-flight macros and the spine cells beside
 them. The slice's are clock buffers below its north edge.
 
-Power at the workload is 293.7 mW for the whole block (top_signoff_8)
+Power at the workload is 292.8 mW for the whole block (top_signoff_10)
 and 61.35 mW for one slice (slice_signoff_6), at the typical corner. At SS,
-0.63 V, the block draws 289.0 mW, or 459 mA a rail (top_power_ss,
+0.63 V, the block draws 287.8 mW, or 457 mA a rail (top_power_ss_2,
 slice_power_ss).
 
 Port budgets
@@ -572,11 +573,8 @@ Estimates and limits
 - The memories have a typical Liberty view only. Their arcs carry a 10%
   derate at every corner, and each SRAM is taken as 3 mW at full access
   rate, so timing near the memories, power and IR drop are estimates.
-- The drc check ran the kit's deck on 168 of the top's 840 windows
-  (top_signoff_7) and on 36 of the slice's 162 (slice_signoff_6). The other
-  windows were not checked.
-- The top's static drop meets its share only when the top is fed along
-  every M9 strap, as explained under Power.
+- The drc check ran the kit's deck on 168 of the top's 840 windows and on
+  36 of the slice's 162 (release_1_2). The other windows were not checked.
 - The memories are black boxes in both GDS files, drawn by their LEF pins.
   The chip team must merge their layouts.
 - The kit has one set of extraction rules, so the SPEF of every corner is
@@ -584,5 +582,6 @@ Estimates and limits
   the cells alone.
 - Clean builds of both levels repeated byte for byte at every stage at a
   fixed thread count (Rebuilding the top from a clean checkout, section
-  "Builds"). We have not compared the manifests of a clean rebuild with
-  those of handoff_2.
+  "Builds"). The hand-off folders that the clean checkout of release 1.2
+  built (handoff_8) have the same manifests as those of the working build
+  (handoff_7).

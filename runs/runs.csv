@@ -110,3 +110,7 @@ top_signoff_10,wqs_top,sign-off with --record of top_route_11 (PASS 30 checks; d
 top_eco_signoff_3,wqs_top-eco,sign-off with --record of the new top with the ECO slice (PASS 31 checks; drop 1.23% VDD 1.31% VSS),+51.6,0,+8.9,0 congested gcells,"0 router, 0 deck","32,099 cells, 5,819.2 um2",top_hold_buffers.rst
 flat_eco_4,flat,flat timing of the new top on the ECO slice (every budget closed; fabric in 607.3 and out 593.7 of 620 ps),+24.4,0,+9.7,-,-,-,top_hold_buffers.rst
 handoff_7,all,"make handoff handoff-eco on the new top in the working build (all four folders pass)",-,-,-,-,-,-,top_hold_buffers.rst
+release_1_2,all,"make signoff with --release from a clean checkout of 7914db9 (SIGNOFF PASS at all four configurations with the record and rebuilt checks; every own check passes; 2 h 56 min)",+24.4 (flat after the ECO),0,+7.9 (ECO slice),-,"0 router, 0 deck",-,release_1_2.rst
+handoff_8,all,"make handoff handoff-eco in the clone of release_1_2 (all four folders pass; manifests equal to handoff_7)",-,-,-,-,-,-,release_1_2.rst
+top_straps_2,wqs_top,"power and IR of the new top fed along every M9 strap, for comparison (0.904% VDD 0.806% VSS)",-,-,-,-,-,-,top_hold_buffers.rst
+top_power_ss_2,wqs_top,power of the new top at SS (--only power; 290.52 mW with each slice at 61.35 mW),-,-,-,-,-,-,top_hold_buffers.rst

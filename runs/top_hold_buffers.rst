@@ -246,12 +246,27 @@ Before and after
    * - static drop fed from the bumps, top, VDD and VSS
      - 1.222%, 1.314%
      - 1.222%, 1.310%
+   * - static drop fed along every M9 strap, top, VDD and VSS
+     - 0.89%, 0.86% (top_straps_1)
+     - 0.904%, 0.806% (top_straps_2)
+   * - power at SS, the top less its slices, and the block
+     - 46.2 mW, 289.0 mW (top_power_ss)
+     - 45.1 mW, 287.8 mW (top_power_ss_2)
 
 With the ECO slice, the same top passes sign-off too (top_eco_signoff_3,
 31 checks, +51.6 ps setup at SS and +8.9 ps hold at FF, 294.3 mW, drop
 1.23% and 1.31%), and flat timing closes every budget (flat_eco_4, +24.4 ps
 and +9.7 ps, fabric inputs 607.3 and outputs 593.7 of 620 ps). ``make
 handoff handoff-eco`` passed on both (handoff_7).
+
+Fed along every M9 strap for comparison (``make ir-straps-top``), the new
+top's worst spot on both rails is the clock buffer that the tree now
+places beside ``u_inflight2`` (6.33 mV on VDD, 5.64 mV on VSS). Fed from
+the bumps, the worst spots stay ``u_slice1`` (8.56 mV on VDD) and
+``u_inflight3`` (9.17 mV on VSS). At SS, with each slice counted at its own typical run's 61.35 mW as
+before, the top reads 290.52 mW, so its own cells and macros draw 45.1 mW,
+and the block 287.8 mW with each slice at its SS figure of 60.68 mW, or
+457 mA a rail.
 
 The deck's markers stayed in the 15 classes that stock blocks also break,
 125,061 in the sampled windows against 126,098 in 1.1, and no class is new.
@@ -286,7 +301,8 @@ Failed or not checked
   1.1; top_signoff_10 ran it again with ``--record``.
 - The review of the tree (CK1 to CK6) ran after the first routed trial, not
   before it.
-- Release 1.2 was not made: no clean checkout has run ``make signoff`` on
-  this top. Its figures here come from the working build.
+- The figures here come from the working build. Release 1.2
+  (``runs/release_1_2.rst``) then rebuilt this top byte for byte from a
+  clean checkout of commit 7914db9 and repeated its sign-off figures.
 - The 56 client inputs without a port buffer (unread bits, listed by the
   structure check) have no delay cell and need none.
