@@ -197,8 +197,8 @@ the client mesh stops and ``clk`` comes out of the client inputs' hold
 margin, which is 12.5 ps at the worst client input bit at FF before the
 repair's cells on it.
 
-We measured the insertion delay on the routed top of this release with one
-corner loaded a session (run top_hold_1, ``make hold-budget-top``). The
+The insertion delays below come from the routed top of release 1.2, with
+one corner loaded a session (run top_hold_1, ``make hold-budget-top``). The
 clock starts with an ideal edge at ``clk`` and the port's driving cell,
 arrivals are midway between early and late, and the derates are included.
 
