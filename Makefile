@@ -8,7 +8,7 @@ export THREADS
 include tools/tools.mk
 
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice final-slice extract-slice gds-slice views-slice \
-        report-slice picture-slice picture-route-slice equiv-slice early-slice check-floorplan-slice ci-slice bench-top bench-slice ci \
+        report-slice picture-slice picture-route-slice equiv-slice early-slice check-floorplan-slice ci-slice bench-top bench-slice bench-eco ci \
         synth-top early-top model clean FORCE
 
 KIT_LIBERTY := $(shell echo 'source flow/kit.tcl; puts $$kit_lib_files' | tclsh)
@@ -252,7 +252,7 @@ early-top: $(TOP_NETLIST) $(SLICE_PLACE_VIEW_LIBS) $(SLICE_PLACE_VIEWS)/wqs_slic
 ci-slice: report-slice check-floorplan-slice equiv-slice early-slice early-top
 
 # The bench with its mutants and coverage at both levels; the slice is tested where it stands in the top's bench.
-# CI runs these two beside the flow checks (make -j3 ci), so each takes five cores of the fifteen.
+# CI runs these beside the flow checks (make -j3 ci), so each takes five cores of the fifteen.
 SIGNOFF_JOBS ?= 5
 
 bench-top:
@@ -261,7 +261,15 @@ bench-top:
 bench-slice:
 	signoff run $(SLICE_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench_slice -j $(SIGNOFF_JOBS)
 
-ci: bench-top bench-slice ci-slice
+# The patched bench on the patched RTL, by the ECO top's configuration, which reads the patched copy alone and
+# needs no ECO layout. The ECO slice's configuration needs the ECO layout's frozen table, so it runs in make signoff.
+# The ECO designs name the copy under build/, so another build folder would leave them reading a stale copy.
+bench-eco: eco-source eco/rtl.patch eco/tb.patch eco/doc.patch
+	@test $$(realpath -m $(ECO_SOURCE)) = $$(realpath -m build/eco/src) \
+	  || { echo "bench-eco: the ECO designs read build/eco/src, not $(ECO_SOURCE)"; exit 1; }
+	signoff run $(TOP_ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench_eco -j $(SIGNOFF_JOBS)
+
+ci: bench-top bench-slice ci-slice bench-eco
 
 include flow/top.mk
 include flow/flat.mk
