@@ -3,8 +3,8 @@ include tools/eco.mk
 # ECO
 # The late change is made on the frozen routed slice. The frozen RTL, scripts and documents stay as they are,
 # and the patches in eco/ are applied to a copy of them under the build folder.
-.PHONY: eco-source eco-synth eco-slice eco-extract eco-views eco-gds eco-top eco-frozen eco-moved targets-eco signoff-slice-eco \
-        signoff-top-eco signoff-eco
+.PHONY: eco-source eco-synth eco-slice eco-markers eco-extract eco-views eco-gds eco-top eco-frozen eco-moved eco-rerouted eco-cone-timing targets-eco \
+        signoff-slice-eco signoff-top-eco signoff-eco
 
 ECO_SOURCE = $(BUILD)/eco/src
 ECO_DIR ?= $(BUILD)/wqs_slice_eco
@@ -64,21 +64,36 @@ $(ECO_PATCH): $(ECO_DIR)/stamps/cones
 
 # LAYOUT
 # The ECO starts from the frozen slice's routed database and writes its own final database, DEF and netlist.
-# The new cells are spread to a local density of 0.7. Placed at the mean of their neighbours alone, they
-# crowded the flow unit, and global routing ended with an overflow of 22,596 (143 once spread).
+# The new cells are spread to a local density of 0.7 with two free sites on each side. Placed at the mean of
+# their neighbours alone, they crowded the flow unit, and global routing ended with an overflow of 22,596 (143
+# once spread). The routed layout is repaired to 15 ps of setup slack. The stage's own extraction reads setup
+# about 15 ps lower than the slice's extraction step (-18.4 against -3.9 ps on the same layout).
 ECO_DENSITY = 0.7
+ECO_PADDING = 2
+ECO_ROUTED_MARGIN = 15
+ECO_SETTINGS = ECO_DENSITY=$(ECO_DENSITY) ECO_PADDING=$(ECO_PADDING) ECO_ROUTED_MARGIN=$(ECO_ROUTED_MARGIN)
 
 $(ECO_DIR)/stamps/final: $(ECO_PATCH) $(SLICE_DIR)/6_final.odb FORCE
-	$(call stamp,$(ECO_PATCH) $(SLICE_DIR)/6_final.odb $(SLICE_SDC) flow/eco/eco.tcl flow/kit.tcl tools/tools.mk,$(ECO_DENSITY))
+	$(call stamp,$(ECO_PATCH) $(SLICE_DIR)/6_final.odb $(SLICE_SDC) flow/eco/eco.tcl flow/kit.tcl tools/tools.mk,$(ECO_SETTINGS))
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/stamps/final
-	BUILD_DIR=$(ECO_DIR) FROZEN_DB=$(SLICE_DIR)/6_final.odb ECO_PATCH=$(ECO_PATCH) ECO_DENSITY=$(ECO_DENSITY) \
+	BUILD_DIR=$(ECO_DIR) FROZEN_DB=$(SLICE_DIR)/6_final.odb ECO_PATCH=$(ECO_PATCH) $(ECO_SETTINGS) \
 	$(LAYOUT) flow/eco/eco.tcl > $(ECO_DIR)/logs/6_eco.log 2>&1 || { tail -20 $(ECO_DIR)/logs/6_eco.log; exit 1; }
 	@grep '^eco: ' $(ECO_DIR)/logs/6_eco.log
 
-$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v: $(ECO_DIR)/6_final.odb
+$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/eco_nets.txt: $(ECO_DIR)/6_final.odb
 
 eco-slice: $(ECO_DIR)/6_final.odb
+
+# MARKERS
+# A stage whose detailed routing leaves violations fails and keeps its database as 6_eco_failed.odb. This sorts
+# the router's markers by place and measures each place: the nets in them, touched or not, the cell density,
+# the new cells and the free access points on their pins, and the track use by layer.
+eco-markers:
+	ECO_DB=$(ECO_DIR)/6_eco_failed.odb ECO_DRC=$(ECO_DIR)/reports/eco_route_drc.rpt ECO_NETS=$(ECO_DIR)/eco_nets.txt \
+	ECO_CELLS=$(ECO_DIR)/eco_cells.txt ECO_REPORT=$(ECO_DIR)/reports/eco_markers.txt \
+	$(LAYOUT) flow/eco/route_markers.tcl > $(ECO_DIR)/logs/eco_markers.log 2>&1 || { tail -20 $(ECO_DIR)/logs/eco_markers.log; exit 1; }
+	@cat $(ECO_DIR)/reports/eco_markers.txt
 
 # EXTRACTION, GDS AND VIEWS
 # The slice's own scripts and merge, run in the ECO folder.
@@ -154,6 +169,34 @@ eco-moved: $(ECO_DIR)/6_final.def
 	grep -q 'over the limit' $(ECO_DIR)/logs/moved_shifted.log
 	@echo "moved_cells: the shifted copy was caught"
 
+# REROUTED NETS
+# At most 3% of the signal nets whose pins the ECO left alone may have their wires changed. A miss listed in
+# signoff/pending under eco_rerouted_nets is reported open, and a row with nothing open fails. The check must
+# also fail on a copy of the ECO DEF in which 5% of those nets are moved by one track.
+eco-rerouted: $(ECO_DIR)/6_final.def
+	@mkdir -p $(ECO_DIR)/checks
+	$(PYTHON) flow/eco/rerouted_nets.py --frozen $(SLICE_DIR)/6_final.def --eco $(ECO_DIR)/6_final.def \
+	  --touched $(ECO_DIR)/eco_nets.txt --limit 3.0 --list $(ECO_DIR)/checks/rerouted_nets.txt --pending signoff/pending
+	$(PYTHON) flow/eco/rerouted_nets.py --reroute 5 --frozen $(SLICE_DIR)/6_final.def --eco $(ECO_DIR)/6_final.def \
+	  --touched $(ECO_DIR)/eco_nets.txt --write $(ECO_DIR)/checks/rerouted.def
+	! $(PYTHON) flow/eco/rerouted_nets.py --frozen $(SLICE_DIR)/6_final.def --eco $(ECO_DIR)/checks/rerouted.def \
+	  --touched $(ECO_DIR)/eco_nets.txt --limit 3.0 > $(ECO_DIR)/logs/rerouted_copy.log 2>&1
+	grep -q 'over the limit' $(ECO_DIR)/logs/rerouted_copy.log
+	@echo "rerouted_nets: the rerouted copy was caught"
+
+# TIMING BY CONE
+# The worst setup at SS and hold at FF of the register inputs that the patch rebuilds, and of every other
+# endpoint, on the frozen and on the ECO slice, each with its own extracted parasitics.
+eco-cone-timing: $(ECO_DIR)/6_final.spef $(SLICE_DIR)/6_final.spef
+	@mkdir -p $(ECO_DIR)/checks
+	for level in frozen eco; do \
+	  if [ $$level = frozen ]; then folder=$(SLICE_DIR); else folder=$(ECO_DIR); fi; \
+	  TIMING_DB=$$folder/6_final.odb TIMING_SPEF=$$folder/6_final.spef ECO_PATCH=$(ECO_PATCH) TIMING_LABEL=$$level \
+	  $(LAYOUT) flow/eco/cone_timing.tcl > $(ECO_DIR)/logs/cone_timing_$$level.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/logs/cone_timing_$$level.log; exit 1; }; \
+	done
+	@grep -h '^cone_timing: ' $(ECO_DIR)/logs/cone_timing_frozen.log $(ECO_DIR)/logs/cone_timing_eco.log
+
 # TARGETS
 # The targets that the sign-off command does not measure, on the ECO slice in the frozen top, read from the
 # two ECO sign-off runs. Nothing is rebuilt here, and a missing input fails.
@@ -186,13 +229,15 @@ signoff-slice-eco: eco-gds eco-extract eco-frozen eco-source power-tables
 signoff-top-eco: eco-top eco-views extract-top eco-source power-tables
 	signoff run $(TOP_ECO_SIGNOFF) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 
-# The slice first, since the top's run reads the slice's verdict, then the moved-cell target, flat timing and
-# the other targets.
+# The slice first, since the top's run reads the slice's verdict, then the moved-cell and rerouted-net targets,
+# flat timing and the other targets.
 signoff-eco:
 	status=0; \
 	$(MAKE) signoff-slice-eco || status=1; \
 	$(MAKE) signoff-top-eco || status=1; \
 	$(MAKE) eco-moved || status=1; \
+	$(MAKE) eco-rerouted || status=1; \
+	$(MAKE) eco-cone-timing || status=1; \
 	$(MAKE) flat-timing-eco || status=1; \
 	$(MAKE) targets-eco || status=1; \
 	exit $$status

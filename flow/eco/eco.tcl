@@ -48,7 +48,7 @@ proc driver_inst {net} {
     return NULL
 }
 
-# Nets whose pins change lose their wires and are routed again.
+# Nets whose pins change are routed again.
 set touched_nets [dict create]
 proc touch {net} {
     if {$net ne "NULL"} {
@@ -160,6 +160,7 @@ foreach endpoint $endpoints {
 # SWEEP
 # A gate of the old cones whose outputs drive nothing is removed, until none is left.
 set removed {}
+set removed_nets {}
 set sweeping 1
 while {$sweeping} {
     set sweeping 0
@@ -193,6 +194,7 @@ while {$sweeping} {
         foreach net $nets {
             if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
                 dict unset ::touched_nets [$net getName]
+                lappend removed_nets [$net getName]
                 odb::dbNet_destroy $net
             }
         }
@@ -256,7 +258,9 @@ if {[dict size $placed] != [llength $new_insts]} {
 }
 
 # The new cells are spread by the global placer around the locked ones, from the start above, so that they
-# do not crowd the flow unit's routing.
+# do not crowd the flow unit's routing. Two free sites on each side leave their pins room among the frozen
+# wires; without them the global route ended with 15 gcell edges over capacity beside u_bank3, with them 8.
+set_placement_padding -instances $new_insts -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
 global_placement -skip_initial_place -routability_driven -density $::env(ECO_DENSITY)
 detailed_placement
 
@@ -305,27 +309,21 @@ foreach inst [$block getInsts] {
         }
     }
 }
+write_db $build/6_eco_place.odb
 
-# UNLOCK
-foreach inst [$block getInsts] {
-    if {[dict exists $status [$inst getName]]} {
-        $inst setPlacementStatus [dict get $status [$inst getName]]
-    }
-}
-
-# ROUTING
-set rerouted 0
+# GLOBAL ROUTE
+# The touched nets keep their wires. The incremental global route gives them new guides and takes off the
+# parts of their wires that the guides leave, such as the branches to pins that the sweep removed, and the
+# detailed route goes on from the rest. Routed from nothing, they met the frozen wires in 5,909 places in the
+# first pass, and the repair of those moved 2,110 untouched nets.
+set touched_count 0
 foreach name [dict keys $touched_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
+        incr touched_count
     }
 }
-puts "eco: $rerouted nets rerouted"
+puts "eco: $touched_count nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
@@ -333,27 +331,101 @@ foreach corner {slow fast} {
         [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
         [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
 }
-detailed_route -output_drc $build/reports/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
-set channel [open $build/reports/eco_route_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $channel]]
-close $channel
-puts "eco: $violations violations after incremental detailed routing"
 
-# The incremental route left 47 violations on the slice's central channel and top edge, and routing the
-# nets around them again did not clear them. Every signal net is then routed again on its guides, which
-# closed with none, and no cell moves for it.
-if {$violations > 0} {
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# UNLOCK
+foreach inst [$block getInsts] {
+    if {[dict exists $status [$inst getName]]} {
+        $inst setPlacementStatus [dict get $status [$inst getName]]
+    }
+}
+write_db $build/6_eco_global.odb
+
+# The cells that the ECO added and removed, and the nets that it routes: those whose pins changed, those of
+# the new cells and those removed with the old cones. Every other signal net keeps its frozen wire unless the
+# router moved it, which make eco-rerouted counts.
+proc write_lists {} {
+    set block [ord::get_db_block]
+    set channel [open $::build/eco_cells.txt w]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set new [expr {[dict exists $::new_set $name] || ![dict exists $::status $name]}]
+        if {$new && ![string match FILLER* [[$inst getMaster] getName]]} {
+            puts $channel "added $name [[$inst getMaster] getName]"
         }
     }
-    detailed_route -output_drc $build/reports/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
-    set channel [open $build/reports/eco_route_drc.rpt]
+    foreach item $::removed {
+        puts $channel "removed [join $item]"
+    }
+    close $channel
+    set channel [open $::build/eco_nets.txt w]
+    foreach name [lsort [concat [dict keys $::touched_nets] $::removed_nets]] {
+        puts $channel $name
+    }
+    close $channel
+}
+
+# DETAILED ROUTE
+# Every untouched net, clocks included, is routed first and gives way last, so that a conflict moves the
+# touched net where it can. Without this, 2,083 untouched nets moved instead of 1,017.
+set untouched {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched_nets [$net getName]] && [$net getWire] ne "NULL"} {
+        lappend untouched [$net getName]
+    }
+}
+proc route_touched {report} {
+    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1 \
+        -first_nets $::untouched
+    set channel [open $report]
     set violations [regexp -all -line {^violation type} [read $channel]]
     close $channel
-    puts "eco: $violations violations after detailed routing of every signal net"
+    if {$violations > 0} {
+        write_db $::build/6_eco_failed.odb
+        write_lists
+        error "eco: $violations violations after detailed routing, see $report"
+    }
 }
+route_touched $build/reports/eco_route_drc.rpt
+puts "eco: 0 violations after detailed routing"
+
+# REPAIR ON THE ROUTED LAYOUT
+# The extracted layout is repaired with the frozen cells and the untouched nets held, and the nets that the
+# repair changes are routed again the same way. Timed at global route only, the routed slice missed setup
+# by 3.9 ps on the flow-state read address, whose frozen drivers now carry the new cones' pins as well.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+puts [format "eco: routed setup %.1f hold %.1f" [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+foreach inst $kept_insts {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
+}
+set kept_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched_nets [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+    }
+}
+global_route -start_incremental
+repair_timing -setup_margin $::env(ECO_ROUTED_MARGIN) -hold_margin 10
+detailed_placement
+foreach inst $kept_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $kept_nets {
+    $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $status [$inst getName]]} {
+        $inst setPlacementStatus [dict get $status [$inst getName]]
+    } else {
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
+    }
+}
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion_repair.rpt
+route_touched $build/reports/eco_route_drc.rpt
+puts "eco: 0 violations after the routed repair"
 
 # FILL
 filler_placement $fillers
@@ -364,14 +436,4 @@ check_placement -verbose
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/6_final.v
-set channel [open $build/eco_cells.txt w]
-foreach inst [$block getInsts] {
-    set new [expr {[dict exists $new_set [$inst getName]] || ![dict exists $status [$inst getName]]}]
-    if {$new && ![string match FILLER* [[$inst getMaster] getName]]} {
-        puts $channel "added [$inst getName] [[$inst getMaster] getName]"
-    }
-}
-foreach item $removed {
-    puts $channel "removed [join $item]"
-}
-close $channel
+write_lists
