@@ -630,3 +630,93 @@ three register groups; the client input setup with the delay cell (about
 slices' fabric, link and scan budgets, for the ECO slice too; the new clock
 buffers kept out of repair, the delay cells LVT, and the fabric nets still
 held out of repair.
+
+Review of the ECO's incremental route
+-------------------------------------
+
+For release 1.3 the ECO routes only the nets that it touches and keeps the
+wires of the others. One reviewer who had no part in the work was given the
+record of the incremental route as it stood (``runs/wqs_slice_eco_3.rst``),
+the proposed fix and the requirements, before the first routed trial. Rows
+ER1 to ER8 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - ER1
+     - A touched net that keeps its wire still runs to pins that left it.
+       Of the 1,505 frozen nets that the ECO touches, 1,325 lose a pin, and
+       52 of those pins now belong to other nets, so a kept wire would short
+       to them or end in the open.
+     - high
+     - Trials first kept the wires only of nets that gained pins. The
+       global route takes off the parts of a kept wire that its new route
+       does not use (360 nets on the chosen run), so every touched net now
+       keeps its wire. The router's wiring check finds no dead end, open or
+       ring, and extraction, which stops on shorts and opens, is clean.
+     - eco_route_6 (wiring check 0 faults, extraction clean), ECO sign-off
+       (LVS, DRC)
+   * - ER2
+     - Padding the new cells does not reach the overflow in the top row,
+       which comes from the ECO's timing repair. Inverter pairs 61 to 63 um
+       apart run along the north edge.
+     - high
+     - Padding stays, for the channel beside ``u_bank3`` (15 to 8 overflowed
+       edges). The north-row nets are touched nets, and the untouched nets
+       give way last in detailed routing, so the overflow ends without a
+       marker. Repair without pin swaps, which keeps the cones, was tried and
+       cost 76 ps of setup at global route.
+     - eco_global_2 (pad 2), eco_global_4 (no pin swaps)
+   * - ER3
+     - Ripping up the nets named in markers would edit the supply grid
+       (a marker names VSS) and clock leaves (``clknet_leaf_3_clk``).
+     - high
+     - No marker's nets are ripped up by the stage. Clock nets are given
+       way last with the other untouched nets, and the routed slice is timed
+       with its clock tree extracted.
+     - ECO sign-off (timing, clock checks)
+   * - ER4
+     - Nothing bounded the moves of untouched nets, and the stage wrote a
+       database and ended without error with 49 violations.
+     - high
+     - The stage now fails on any violation left, and ``make eco-rerouted``
+       names every untouched net whose wire changed and fails over 3%, also
+       seen to fail on a copy with 5% of them moved.
+     - ``make eco-rerouted``, ``make signoff``
+   * - ER5
+     - Giving about 28,000 untouched nets to the router as nets routed first
+       could change their layers and spacing.
+     - medium
+     - Measured: the untouched nets that changed fell from 2,083 to 1,017
+       with them given way last, on the same global route.
+     - eco_route_2 against eco_route_1
+   * - ER6
+     - No step of the fix closed timing, which stood at -21.6 ps at global
+       route.
+     - high
+     - Timing is judged on the extracted layout, and the stage repairs the
+       routed, extracted layout with the frozen cells and untouched nets
+       held, then routes the nets that the repair changed.
+     - eco_route_11, ECO sign-off
+   * - ER7
+     - The trial switches were read from the environment and not stamped, so
+       a changed setting would not rebuild the layout.
+     - low
+     - The chosen settings are fixed in the script, which the stamp hashes.
+     - ``flow/eco.mk``
+   * - ER8
+     - Three figures of the record did not match the logs (the overflowed
+       edges, the route's run time, the height of the top gcell row).
+     - low
+     - Corrected.
+     - ``runs/wqs_slice_eco_3.rst``
+
+The reviewer found sound the counts of frozen, touched and removed nets,
+that no frozen cell moved or changed its master in the incremental route,
+and that the thread count is pinned.

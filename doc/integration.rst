@@ -480,6 +480,13 @@ provides the targets below.
 - ``make eco-moved`` fails when more than 3% of the cells outside the
   change's cone have moved, and checks that it fails on a copy with those
   cells shifted by one site.
+- ``make eco-rerouted`` compares the frozen and the ECO slice's DEF net by
+  net, segments and vias, lists every untouched signal net whose wire
+  changed (``checks/rerouted_nets.txt`` in the ECO folder), fails when they
+  are more than 3% of the untouched nets, and checks that it fails on a copy
+  in which 5% of them are moved by one track. The touched nets are those
+  whose pins the patch changed, those of the new cells and those removed
+  with the old cones (``eco_nets.txt``).
 - ``make eco-top`` copies the frozen top's database, DEF, netlist and SPEF
   into ``build/wqs_top_eco`` and assembles its GDS again with the ECO slice's
   GDS in each instance.
@@ -549,15 +556,18 @@ whose frozen layouts are those of slice_signoff_6 and top_signoff_7.
      - 0 of 32,419 (0.00%)
      - make_signoff_3
 
-The frozen check of the ECO slice counts 1,558 cells added, 1,462 of them
-the patch itself, and 701 removed. Its pins, pin order and outline are unchanged, and no cell
-outside the cone moved, but its detailed routing routes every signal net
-again, so the chip team should take the ECO slice's SPEF and GDS whole
-rather than only the patched nets. The top's routed DEF, netlist and SPEF
-are not changed, and its sign-off on the ECO slice's views found no reason
-for a top-level ECO. The slice's registers are now clocked about 5 ps
-earlier than the frozen slice's, and the top keeps the two delay buffers
-chosen for the frozen slice, which flat timing includes.
+The ECO changes only the metal of the nets that it touches: the nets of
+the new cells, the frozen nets whose pins it changes, which keep the parts
+of their wires that their new routes still use, and the nets that its
+timing repair changes. Every other signal net keeps its frozen wire unless
+the router had to move it to make room, and ``make eco-rerouted`` lists
+each such net. The supply grid, the clock tree's cells, the pins and the
+outline are those of the frozen slice, and no cell outside the cone moves.
+The untouched nets that the router moves stay near their frozen routes, but
+their parasitics change, so the chip team should take the ECO slice's SPEF
+and GDS whole, and can use the list to see where they differ. The top's
+routed DEF, netlist and SPEF are not changed, and its sign-off on the ECO
+slice's views found no reason for a top-level ECO.
 
 In run handoff_3, ``make handoff handoff-eco`` built all four folders from
 the layouts of make_signoff_3, and each passed the hand-off check. In the

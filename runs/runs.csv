@@ -114,3 +114,24 @@ release_1_2,all,"make signoff with --release from a clean checkout of 7914db9 (S
 handoff_8,all,"make handoff handoff-eco in the clone of release_1_2 (all four folders pass; manifests equal to handoff_7)",-,-,-,-,-,-,release_1_2.rst
 top_straps_2,wqs_top,"power and IR of the new top fed along every M9 strap, for comparison (0.904% VDD 0.806% VSS)",-,-,-,-,-,-,top_hold_buffers.rst
 top_power_ss_2,wqs_top,power of the new top at SS (--only power; 290.52 mW with each slice at 61.35 mW),-,-,-,-,-,-,top_hold_buffers.rst
+eco_incremental_0,wqs_slice,"ECO stage of release 1.2 stopped after its incremental route (2,110 untouched nets moved, 7.44%)",-21.6 (global),-592.2 (global),+10.9 (global),15 edges over by 17 tracks,49 router,-,wqs_slice_eco_3.rst
+eco_global_1,wqs_slice,"ECO global route, new cells padded by 1 site",-38.8 (global),-3030.9 (global),+10.9 (global),23 edges over by 25 tracks,-,-,wqs_slice_eco_4.rst
+eco_global_2,wqs_slice,"ECO global route, new cells padded by 2 sites",-18.7 (global),-372.6 (global),+10.9 (global),8 edges over by 9 tracks,-,-,wqs_slice_eco_4.rst
+eco_global_3,wqs_slice,"ECO global route, touched nets keep their wires (route unchanged)",-21.6 (global),-592.2 (global),+10.9 (global),15 edges over by 17 tracks,-,-,wqs_slice_eco_4.rst
+eco_global_4,wqs_slice,"ECO with repair without pin swaps (stopped at global route)",-97.3 (global),-32120.6 (global),+10.9 (global),11 edges over by 12 tracks,-,-,wqs_slice_eco_4.rst
+eco_route_0,wqs_slice,"ECO route as in 1.2, stopped after two iterations (1,858 untouched nets moved)",-,-,-,15 edges over by 17 tracks,"1,167 router",-,wqs_slice_eco_3.rst
+eco_route_1,wqs_slice,"ECO, touched nets that only gained pins keep their wires (2,083 untouched moved, 7.34%)",-,-,-,15 edges over by 17 tracks,33 router,-,wqs_slice_eco_4.rst
+eco_route_2,wqs_slice,"ECO, as eco_route_1 with untouched nets giving way last (1,017 moved, 3.59%)",-92.4,-22796.8,+11.0,15 edges over by 17 tracks,0 router,-,wqs_slice_eco_4.rst
+eco_route_3,wqs_slice,"ECO, as eco_route_1 with untouched nets do-not-touch (2,092 moved, 7.38%)",-,-,-,15 edges over by 17 tracks,25 router,-,wqs_slice_eco_4.rst
+eco_route_4,wqs_slice,"ECO, as eco_route_2 with new cells padded by 2 sites (991 moved, 3.49%)",+9.4,0,+11.1,8 edges over by 9 tracks,0 router,-,wqs_slice_eco_4.rst
+eco_route_5,wqs_slice,"ECO, as eco_route_2 with no congestion rounds in global route (904 moved, 3.19%)",-172.1,-62602.8,+11.0,18 edges over by 18 tracks,0 router,-,wqs_slice_eco_4.rst
+eco_route_6,wqs_slice,"ECO, as eco_route_4 with every touched net keeping its wire (698 moved, 2.46%; repeated byte for byte)",-3.9,-7.3,+10.9,8 edges over by 9 tracks,0 router,-,wqs_slice_eco_4.rst
+eco_route_7,wqs_slice,"ECO, as eco_route_4 padded by 3 sites (995 moved, 3.51%)",-41.2,-1547.4,+11.0,8 edges over by 9 tracks,0 router,-,wqs_slice_eco_4.rst
+eco_route_8,wqs_slice,"ECO, as eco_route_4 at density 0.6 (984 moved, 3.47%)",-11.5,-111.9,+11.0,8 edges over by 9 tracks,0 router,-,wqs_slice_eco_4.rst
+eco_route_9,wqs_slice,"ECO, as eco_route_6 with repair on global routes to 20 ps (1,090 moved, 3.84%)",-35.5,-63.0,+11.0,-,0 router,-,wqs_slice_eco_4.rst
+eco_route_10,wqs_slice,"ECO, as eco_route_6 with repair on global routes to 40 ps (1,047 moved, 3.69%)",+59.9,0,+10.9,-,0 router,-,wqs_slice_eco_4.rst
+eco_route_11,wqs_slice,"ECO, as eco_route_6 with repair of the routed layout to 15 ps (856 moved, 3.02%)",+39.6,0,+10.9,8 edges over by 9 tracks,0 router,-,wqs_slice_eco_4.rst
+eco_route_12,wqs_slice,"ECO, as eco_route_6 with repair of the routed layout to 30 ps (937 moved, 3.30%)",+42.9,0,+11.1,8 edges over by 9 tracks,0 router,-,wqs_slice_eco_4.rst
+eco_route_13,wqs_slice,"ECO, as eco_route_6 with repair of the routed layout to 10 ps (867 moved, 3.06%)",+51.2,0,+11.0,8 edges over by 9 tracks,0 router,-,wqs_slice_eco_4.rst
+eco_route_14,wqs_slice,"ECO, as eco_route_6 with repair of the routed layout to 5 ps (FAIL: 2 router violations after the second route)",-,-,-,8 edges over by 9 tracks,2 router,-,wqs_slice_eco_4.rst
+eco_route_15,wqs_slice,"ECO stage as committed, repair to 15 ps (856 moved, 3.02%; final DEF equal to eco_route_11)",+39.6,0,+10.9,8 edges over by 9 tracks,0 router,-,wqs_slice_eco_4.rst
