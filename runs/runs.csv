@@ -135,3 +135,4 @@ eco_route_12,wqs_slice,"ECO, as eco_route_6 with repair of the routed layout to 
 eco_route_13,wqs_slice,"ECO, as eco_route_6 with repair of the routed layout to 10 ps (867 moved, 3.06%)",+51.2,0,+11.0,8 edges over by 9 tracks,0 router,-,wqs_slice_eco_4.rst
 eco_route_14,wqs_slice,"ECO, as eco_route_6 with repair of the routed layout to 5 ps (FAIL: 2 router violations after the second route)",-,-,-,8 edges over by 9 tracks,2 router,-,wqs_slice_eco_4.rst
 eco_route_15,wqs_slice,"ECO stage as committed, repair to 15 ps (856 moved, 3.02%; final DEF equal to eco_route_11)",+39.6,0,+10.9,8 edges over by 9 tracks,0 router,-,wqs_slice_eco_4.rst
+eco_route_16,wqs_slice,"ECO, as eco_route_11 with the routed repair held to cells of the same footprint (layout unchanged)",+39.6,0,+10.9,8 edges over by 9 tracks,0 router,-,wqs_slice_eco_4.rst

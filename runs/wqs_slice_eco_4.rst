@@ -155,6 +155,10 @@ the cone: the frozen drivers of the queue select now carry the new cones'
 pins as well (``_15165_``, an INVx4, 28.3 fF and 148.7 ps). The frozen cells
 may not change, so the repair buffers the new loads off those nets.
 
+Holding the repair to cells of the same footprint (eco_route_16) gave a
+layout byte for byte that of eco_route_11: the option changed none of the
+repair's choices here, and we did not trace why.
+
 Chosen
 ------
 
@@ -162,16 +166,54 @@ The stage keeps the wires of every touched net, pads the new cells by 2
 sites, lets the untouched nets give way last, and repairs the routed
 layout to 15 ps with the frozen cells and the untouched nets held. The
 script with these settings fixed (eco_route_15) gave a final DEF byte for
-byte that of eco_route_11, and eco_route_6 repeated byte for byte too.
+byte that of eco_route_11, and so did ``make eco-slice`` in the working
+build (sha256 28b948fb2689), with the same lists of cells and nets;
+eco_route_6 repeated byte for byte too.
 
 It misses the target by 5 nets: 856 untouched nets moved, 3.02% against
 3%. The limit is the repair. Without it 698 nets move (2.46%), but setup
-misses by 3.9 ps. The repair inserts 96 buffers and resizes 395 new cells,
-so it takes the wires off 65 nets and moves the pins of the resized cells
-under theirs, and the second route of those nets moves 158 more untouched
-nets. Repairing to less margin did not move fewer (867 at 10 ps),
+misses by 3.9 ps. The repair inserts 96 buffers and resizes 395 new cells, and
+takes the wires off the 65 nets that it changed, and the second route,
+which connects those nets and the resized cells again, moves 158 more
+untouched nets. Repairing to less margin did not move fewer (867 at 10 ps),
 and at 5 ps the second route did not close. Each moved net keeps most of its
 wire, and ``make eco-rerouted`` names every one.
+
+Timing inside and outside the cone
+----------------------------------
+
+``make eco-cone-timing`` gives the worst setup at SS and hold at FF of the
+541 register inputs that the patch rebuilds (inside) and of every other
+endpoint (outside), each layout with its own extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Layout
+     - setup inside
+     - setup outside
+     - hold inside
+     - hold outside
+   * - frozen slice
+     - +141.2 ps
+     - +71.9 ps
+     - +32.7 ps
+     - +9.7 ps
+   * - ECO of release 1.2 (every net routed again)
+     - +81.3 ps
+     - +24.4 ps
+     - +32.5 ps
+     - +9.6 ps
+   * - ECO of eco_route_15
+     - +39.6 ps
+     - +55.9 ps
+     - +32.7 ps
+     - +9.9 ps
+
+The worst path outside the cone is the flow-state read address in every
+layout. It keeps 16 ps less than frozen because its frozen drivers carry
+the new cones' pins; in 1.2 it had lost 47.5 ps.
 
 Not checked in these trials: the whole sign-off, flat timing and the other
 targets, which the release runs.
