@@ -563,7 +563,11 @@ timing repair changes. Every other signal net keeps its frozen wire unless
 the router had to move it to make room, and ``make eco-rerouted`` lists
 each such net. The supply grid, the clock tree's cells, the pins and the
 outline are those of the frozen slice, and no cell outside the cone moves.
-The untouched nets that the router moves stay near their frozen routes, but
+In the working build the router moves 856 of the 28,361 untouched signal
+nets (3.02%, run eco_route_15), against a target of 3%. Without the repair
+of the routed layout it moves 698, but setup then misses by 3.9 ps, and
+routing the nets that the repair changes moves 158 more; the miss is an
+open item. The untouched nets that the router moves stay near their frozen routes, but
 their parasitics change, so the chip team should take the ECO slice's SPEF
 and GDS whole, and can use the list to see where they differ. The top's
 routed DEF, netlist and SPEF are not changed, and its sign-off on the ECO

@@ -136,3 +136,5 @@ eco_route_13,wqs_slice,"ECO, as eco_route_6 with repair of the routed layout to 
 eco_route_14,wqs_slice,"ECO, as eco_route_6 with repair of the routed layout to 5 ps (FAIL: 2 router violations after the second route)",-,-,-,8 edges over by 9 tracks,2 router,-,wqs_slice_eco_4.rst
 eco_route_15,wqs_slice,"ECO stage as committed, repair to 15 ps (856 moved, 3.02%; final DEF equal to eco_route_11)",+39.6,0,+10.9,8 edges over by 9 tracks,0 router,-,wqs_slice_eco_4.rst
 eco_route_16,wqs_slice,"ECO, as eco_route_11 with the routed repair held to cells of the same footprint (layout unchanged)",+39.6,0,+10.9,8 edges over by 9 tracks,0 router,-,wqs_slice_eco_4.rst
+release_1_3,all,"make signoff with --release from a clean checkout of 6fdeeb5 (FAIL: wqs_slice-eco electrical, slew 0.329 ns on two moved untouched nets, and record, setup +58.9 against +34.1 ps; wqs_slice and wqs_top PASS, frozen layouts unchanged)",+58.9 (ECO slice),0,+9.3 (ECO slice),-,0 router,"4,250.0 um2 (ECO slice)",release_1_3.rst
+eco_route_17,wqs_slice,"ECO with design repair on the routed layout (not kept: slew 0.330 ns still at u_pipe._1611_/A2; 885 untouched moved, 3.12%)",+65.9,0,+9.4,-,0 router,-,release_1_3.rst
