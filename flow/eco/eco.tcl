@@ -389,11 +389,20 @@ route_touched $build/reports/eco_route_drc.rpt
 puts "eco: 0 violations after detailed routing"
 
 # REPAIR ON THE ROUTED LAYOUT
-# The extracted layout is repaired with the frozen cells and the untouched nets held, and the nets that the
-# repair changes are routed again the same way. Timed at global route only, the routed slice missed setup
-# by 3.9 ps on the flow-state read address, whose frozen drivers now carry the new cones' pins as well.
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+# The routed layout is extracted and repaired with the frozen cells and the untouched nets held, and the nets
+# that the repair changes are routed again the same way. The timer sees extracted wires only once their SPEF is
+# read back. Before that it still timed the global routes, on which two untouched nets that the router had
+# lengthened met the slew limit, while sign-off read 0.329 ns against 0.32.
+proc read_extraction {spef} {
+    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+read_extraction $build/6_eco_routed.spef
 puts [format "eco: routed setup %.1f hold %.1f" [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_routed_limits.rpt
 foreach inst $kept_insts {
     $inst setDoNotTouch 1
     $inst setPlacementStatus LOCKED
@@ -405,8 +414,25 @@ foreach net [$block getNets] {
         lappend kept_nets $net
     }
 }
+
+# An untouched net that breaks a slew or load limit is freed for design repair, because the limit counts for
+# more than its frozen wire. Hold is aimed only 2 ps over zero, since the held paths outside the cone cannot
+# be padded and the new cells' paths need no more.
+set channel [open $build/reports/eco_routed_limits.rpt]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+        set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+        if {[$net isDoNotTouch]} {
+            puts "eco: [$net getName] freed for design repair at $pin_name"
+            $net setDoNotTouch 0
+            touch $net
+        }
+    }
+}
+close $channel
 global_route -start_incremental
-repair_timing -setup_margin $::env(ECO_ROUTED_MARGIN) -hold_margin 10
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup_margin $::env(ECO_ROUTED_MARGIN) -hold_margin 2
 detailed_placement
 foreach inst $kept_insts {
     $inst setDoNotTouch 0
@@ -426,6 +452,9 @@ foreach inst [$block getInsts] {
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion_repair.rpt
 route_touched $build/reports/eco_route_drc.rpt
 puts "eco: 0 violations after the routed repair"
+read_extraction $build/6_eco_routed.spef
+puts [format "eco: repaired setup %.1f hold %.1f" [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_repaired_limits.rpt
 
 # FILL
 filler_placement $fillers
