@@ -702,8 +702,13 @@ ER1 to ER8 are the findings.
      - high
      - Timing is judged on the extracted layout, and the stage repairs the
        routed, extracted layout with the frozen cells and untouched nets
-       held, then routes the nets that the repair changed.
-     - eco_route_11, ECO sign-off
+       held, then routes the nets that the repair changed. Up to
+       release_1_3 that repair still timed the global routes, because the
+       extracted wires reach the timer only as a SPEF read back, and two
+       slew misses on moved untouched nets got through to sign-off. The
+       stage now reads its SPEF back and lets design repair buffer an
+       untouched net that breaks a limit.
+     - eco_route_11, eco_route_18, ECO sign-off
    * - ER7
      - The trial switches were read from the environment and not stamped, so
        a changed setting would not rebuild the layout.

@@ -563,15 +563,19 @@ timing repair changes. Every other signal net keeps its frozen wire unless
 the router had to move it to make room, and ``make eco-rerouted`` lists
 each such net. The supply grid, the clock tree's cells, the pins and the
 outline are those of the frozen slice, and no cell outside the cone moves.
-In the working build the router moves 856 of the 28,361 untouched signal
-nets (3.02%, run eco_route_15), against a target of 3%. Without the repair
-of the routed layout it moves 698, but setup then misses by 3.9 ps, and
-routing the nets that the repair changes moves 158 more; the miss is an
-open item. The untouched nets that the router moves stay near their frozen routes, but
-their parasitics change, so the chip team should take the ECO slice's SPEF
-and GDS whole, and can use the list to see where they differ. The top's
-routed DEF, netlist and SPEF are not changed, and its sign-off on the ECO
-slice's views found no reason for a top-level ECO.
+The router moves 900 of the 28,359 untouched signal nets (3.17%, run
+eco_route_18), against a target of 3%, and the miss is an open item. The
+first route of the touched nets moves about 700 of them (698 in
+eco_route_6), and the route of the nets that the repair of the routed
+layout changes moves the rest. Setup misses by 3.9 ps without that repair.
+Two untouched nets that the router lengthened past the slew limit
+(``net2108`` and ``net471``) are buffered by the repair, and the lists
+count them with the touched nets. The untouched nets that the router moves
+stay near their frozen routes, but their parasitics change, so the chip
+team should take the ECO slice's SPEF and GDS whole, and can use the list
+to see where they differ. The top's routed DEF, netlist and SPEF are not
+changed, and its sign-off on the ECO slice's views found no reason for a
+top-level ECO.
 
 In run handoff_3, ``make handoff handoff-eco`` built all four folders from
 the layouts of make_signoff_3, and each passed the hand-off check. In the

@@ -138,3 +138,8 @@ eco_route_15,wqs_slice,"ECO stage as committed, repair to 15 ps (856 moved, 3.02
 eco_route_16,wqs_slice,"ECO, as eco_route_11 with the routed repair held to cells of the same footprint (layout unchanged)",+39.6,0,+10.9,8 edges over by 9 tracks,0 router,-,wqs_slice_eco_4.rst
 release_1_3,all,"make signoff with --release from a clean checkout of 6fdeeb5 (FAIL: wqs_slice-eco electrical, slew 0.329 ns on two moved untouched nets, and record, setup +58.9 against +34.1 ps; wqs_slice and wqs_top PASS, frozen layouts unchanged)",+58.9 (ECO slice),0,+9.3 (ECO slice),-,0 router,"4,250.0 um2 (ECO slice)",release_1_3.rst
 eco_route_17,wqs_slice,"ECO with design repair on the routed layout (not kept: slew 0.330 ns still at u_pipe._1611_/A2; 885 untouched moved, 3.12%)",+65.9,0,+9.4,-,0 router,-,release_1_3.rst
+eco_route_18,wqs_slice,"ECO stage, routed repair to 15 ps on the SPEF read back, two untouched nets freed for design repair (900 untouched moved, 3.17%; make eco-slice equal, DEF 42d041df0f52)",+7.4,0,+8.7,-,0 router,-,wqs_slice_eco_5.rst
+eco_route_19,wqs_slice,"ECO, as eco_route_18 with the routed repair to 5 ps (1,027 untouched moved, 3.62%; not kept)",+5.9,0,+8.8,-,0 router,-,wqs_slice_eco_5.rst
+slice_eco_signoff_s21,wqs_slice,"sign-off of the ECO slice of eco_route_18 with --record (SIGNOFF PASS, 30 checks; slew within limits)",+24.7,0,+9.4,-,0 router,"4,248.2 um2",wqs_slice_eco_5.rst
+flat_eco_s21,flat,"flat timing of the frozen top on the ECO slice of eco_route_18 (every slice budget closed; fabric in 599.0, out 598.6 of 620 ps)",+7.4,0,+7.7,-,-,-,wqs_slice_eco_5.rst
+top_eco_signoff_s21,wqs_top,"sign-off of the frozen top on the ECO slice of eco_route_18 with --record (SIGNOFF PASS, 31 checks)",+51.6,0,+7.7,-,0 router,"5,819.2 um2",wqs_slice_eco_5.rst

@@ -19,18 +19,18 @@ wqs_slice-eco,bench_dequeue_latency_cycles,9
 wqs_slice-eco,bench_hot_queue_ops_per_cycle,1
 wqs_slice-eco,bench_ops_per_cycle,4
 wqs_slice-eco,bench_uniform_ops_per_cycle,3.28
-wqs_slice-eco,cell_area_um2,4242.74
+wqs_slice-eco,cell_area_um2,4248.25
 wqs_slice-eco,core_area_um2,14156.4
 wqs_slice-eco,die_area_um2,14706
 wqs_slice-eco,excepted_endpoints,0
 wqs_slice-eco,exceptions,1
-wqs_slice-eco,hold_slack_ns,0.007941
+wqs_slice-eco,hold_slack_ns,0.00941
 wqs_slice-eco,period_ns,1.111
-wqs_slice-eco,power_mw,61.6907
-wqs_slice-eco,setup_slack_ns,0.034128
+wqs_slice-eco,power_mw,61.739
+wqs_slice-eco,setup_slack_ns,0.024709
 wqs_slice-eco,synth_cells,25128
 wqs_slice-eco,timed_endpoints,21940
-wqs_slice-eco,wire_length_um,235044
+wqs_slice-eco,wire_length_um,238883
 wqs_top,bench_dequeue_latency_cycles,9
 wqs_top,bench_hot_queue_ops_per_cycle,1
 wqs_top,bench_ops_per_cycle,4
@@ -56,9 +56,9 @@ wqs_top-eco,core_area_um2,78756.5
 wqs_top-eco,die_area_um2,79642.7
 wqs_top-eco,excepted_endpoints,0
 wqs_top-eco,exceptions,1
-wqs_top-eco,hold_slack_ns,0.008937
+wqs_top-eco,hold_slack_ns,0.007682
 wqs_top-eco,period_ns,1.111
-wqs_top-eco,power_mw,294.254
+wqs_top-eco,power_mw,294.447
 wqs_top-eco,setup_slack_ns,0.051594
 wqs_top-eco,synth_cells,26300
 wqs_top-eco,timed_endpoints,41404
