@@ -503,9 +503,10 @@ provides the targets below.
   same rules and checks as above. The folders are set with
   ``SLICE_ECO_DIR``, ``TOP_ECO_DIR`` and ``FLAT_ECO_DIR``.
 
-Both ECO levels are signed off. The figures below come from one run of
-``make signoff`` from a clean checkout of commit f799869 (make_signoff_3),
-whose frozen layouts are those of slice_signoff_6 and top_signoff_7.
+Both ECO levels are signed off. The figures below come from the working
+build of commit 250257d (slice_eco_signoff_s21, top_eco_signoff_s21,
+flat_eco_s21), with the frozen figures of release 1.2, whose layouts are
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -518,43 +519,46 @@ whose frozen layouts are those of slice_signoff_6 and top_signoff_7.
    * - slice sign-off
      - PASS
      - PASS
-     - slice_eco_signoff_2
+     - slice_eco_signoff_s21
    * - top sign-off, on the slice's views
      - PASS
      - PASS
-     - top_eco_signoff_1
+     - top_eco_signoff_s21
    * - slice setup at SS, hold at FF
      - +84.5 ps, +8.7 ps
-     - +34.1 ps, +7.9 ps
-     - slice_eco_signoff_2
+     - +24.7 ps, +9.4 ps
+     - slice_eco_signoff_s21
    * - flat setup at SS, hold at FF
-     - +29.8 ps, +10.2 ps
-     - +24.4 ps, +10.2 ps
-     - flat_eco_2
+     - +38.6 ps, +8.1 ps
+     - +7.4 ps, +7.7 ps
+     - flat_eco_s21
    * - worst use of the slice's fabric budgets, in and out
-     - 588.0, 596.6 of 620 ps
-     - 593.6, 591.4 of 620 ps
-     - flat_eco_2
+     - 601.6, 598.7 of 620 ps
+     - 599.0, 598.6 of 620 ps
+     - flat_eco_s21
    * - slice's mean register clock, SS and FF
      - 250.5 ps, 152.4 ps
-     - 245.2 ps, 148.3 ps
-     - make_signoff_3
+     - 251.8 ps, 153.1 ps
+     - slice views
    * - slice cells, cell area
      - 29,817, 4,169.8 um2
-     - 30,674, 4,242.7 um2
-     - slice_eco_signoff_2
+     - 30,773, 4,248.2 um2
+     - slice_eco_signoff_s21
    * - slice static drop, VDD and VSS
-     - 0.66%, 0.65%
-     - 0.67%, 0.67%
-     - slice_eco_signoff_2
+     - 0.52%, 0.44%
+     - 0.52%, 0.44%
+     - slice_eco_signoff_s21
    * - power of the whole design (estimate)
-     - 294.1 mW
-     - 295.6 mW
-     - top_eco_signoff_1
+     - 292.8 mW
+     - 294.4 mW
+     - top_eco_signoff_s21
    * - cells moved outside the change's cone
      - -
      - 0 of 32,419 (0.00%)
-     - make_signoff_3
+     - ``make eco-moved``
+
+The flat setup after the ECO is read on the flow's extraction, which reads
+the slice's paths about 17 ps lower than sign-off does.
 
 The ECO changes only the metal of the nets that it touches: the nets of
 the new cells, the frozen nets whose pins it changes, which keep the parts

@@ -143,3 +143,6 @@ eco_route_19,wqs_slice,"ECO, as eco_route_18 with the routed repair to 5 ps (1,0
 slice_eco_signoff_s21,wqs_slice,"sign-off of the ECO slice of eco_route_18 with --record (SIGNOFF PASS, 30 checks; slew within limits)",+24.7,0,+9.4,-,0 router,"4,248.2 um2",wqs_slice_eco_5.rst
 flat_eco_s21,flat,"flat timing of the frozen top on the ECO slice of eco_route_18 (every slice budget closed; fabric in 599.0, out 598.6 of 620 ps)",+7.4,0,+7.7,-,-,-,wqs_slice_eco_5.rst
 top_eco_signoff_s21,wqs_top,"sign-off of the frozen top on the ECO slice of eco_route_18 with --record (SIGNOFF PASS, 31 checks)",+51.6,0,+7.7,-,0 router,"5,819.2 um2",wqs_slice_eco_5.rst
+eco_held_0,wqs_slice,"ECO detailed route with every untouched net held as special wiring (trial, pin access failed: 170 pins shut in by frozen M2)",-,-,-,-,-,-,wqs_slice_eco_5.rst
+eco_held_1,wqs_slice,"ECO detailed route with untouched nets held except 1,583 over the routed pins (trial; 653 of them moved)",-,-,-,-,116 router,-,wqs_slice_eco_5.rst
+eco_held_2,wqs_slice,"as eco_held_1 with 984 more freed near its markers (trial; 1,032 moved)",-,-,-,-,71 router,-,wqs_slice_eco_5.rst

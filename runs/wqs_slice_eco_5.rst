@@ -155,6 +155,60 @@ checks), with setup +51.6 ps at SS, hold +7.7 ps at FF (+8.9 ps on the 1.2
 ECO slice) and 294.45 mW, and ``make targets-eco`` passed 14 of 14 (drop
 sums 1.755% VDD and 1.751% VSS).
 
+Held wiring trials
+------------------
+
+A fourth kind of fix was tried after the release commit, outside the
+stage: the untouched nets held as fixed metal, so that the router cannot
+move them at all. A scratch script wrote the ECO's global-route database as
+DEF, turned every untouched net's wire into special wiring (each segment as
+a rectangle, with its half-width end extensions, and each via in place),
+read that DEF with the guides of the nets to route, and ran the stage's
+detailed route on it. The scripts are not in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 16 16
+
+   * - Run
+     - Untouched nets left free
+     - Violations
+     - Free nets moved
+     - Route time
+   * - eco_held_0
+     - none
+     - pin access failed
+     - -
+     - -
+   * - eco_held_1
+     - 1,583 whose M2 shuts in a pin of a cell being routed
+     - 116
+     - 653
+     - 489 s
+   * - eco_held_2
+     - those and 984 more within 1 um of eco_held_1's markers
+     - 71
+     - 1,032
+     - 332 s
+
+- With every untouched net held, 170 pins of new and touched frozen cells
+  had no access point, since frozen M2 wires run over them. A pin counted as
+  shut in when every M2 track across it (and its middle) had a held M2
+  shape or via pad within spacing, and 3,124 of the 28,420 pin shapes of the
+  routed cells were.
+- Freed, those 1,583 nets gave way, and 653 of them moved. Most of the 900
+  moves of eco_route_18 are therefore of this kind: new cells stand under
+  frozen M2 wires, and reaching their pins needs those tracks.
+- The rest does not converge with the wires held. In both trials the count
+  stalled between 64 and 120, and 49 of eco_held_2's 71 markers lie at
+  x 80 to 90 um, y 40 to 50 um, the channel beside ``u_bank3`` that the
+  global route already overflows.
+
+So holding wires alone cannot meet 3% here. The moves come from where the
+new cells stand, under frozen M2 and in the channel beside ``u_bank3``, and
+the next attempt is a placement of the new cells that keeps their pins off
+tracks already in use, with the channel blocked.
+
 Not checked
 -----------
 
