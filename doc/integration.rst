@@ -581,8 +581,8 @@ to see where they differ. The top's routed DEF, netlist and SPEF are not
 changed, and its sign-off on the ECO slice's views found no reason for a
 top-level ECO.
 
-In run handoff_3, ``make handoff handoff-eco`` built all four folders from
-the layouts of make_signoff_3, and each passed the hand-off check. In the
+In run release_1_3b, ``make handoff handoff-eco`` built all four folders
+from the release's layouts, and each passed the hand-off check. In the
 top's folder only the GDS and the three timing models differ from the
 frozen top's. In the slice's folder every file differs except the abstract
 and ``wqs_slice_budgets.csv``, which is the committed budgets file, while

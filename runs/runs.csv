@@ -146,3 +146,4 @@ top_eco_signoff_s21,wqs_top,"sign-off of the frozen top on the ECO slice of eco_
 eco_held_0,wqs_slice,"ECO detailed route with every untouched net held as special wiring (trial, pin access failed: 170 pins shut in by frozen M2)",-,-,-,-,-,-,wqs_slice_eco_5.rst
 eco_held_1,wqs_slice,"ECO detailed route with untouched nets held except 1,583 over the routed pins (trial; 653 of them moved)",-,-,-,-,116 router,-,wqs_slice_eco_5.rst
 eco_held_2,wqs_slice,"as eco_held_1 with 984 more freed near its markers (trial; 1,032 moved)",-,-,-,-,71 router,-,wqs_slice_eco_5.rst
+release_1_3b,all,"make signoff with --release from a clean checkout of 250257d (all four SIGNOFF PASS, own checks pass, frozen layouts unchanged; untouched nets 3.17% open), then make handoff handoff-eco",+24.7 (ECO slice),0,+9.4 (ECO slice),-,0 router,"4,248.2 um2 (ECO slice)",release_1_3b.rst
