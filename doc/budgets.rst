@@ -35,14 +35,14 @@ of the slice gave these areas.
      - 14,520
      - um2
 
-We set WEIGHTED_QUEUES to 192, the value that comes nearest the planned
+WEIGHTED_QUEUES is set to 192, the value that comes nearest the planned
 25,000 cells (25,890 cells against 28,193 at 256). The core is
 168.048 x 84.24 um (3,112 sites, 312 rows), which is 14,156 um2 and about
-2:1, and it gives 51.8% at 192 weighted queues. We keep the 84.24 um height
-of the plan, because two slices and the 12 um channel must fit the die's
-height, and take the rest in width. A margin of 1.08 um on every side holds
-the pins, so the die is 170.208 x 86.4 um. Both die sizes are multiples of
-the top's placement steps (0.432 um in x, 2.16 um in y).
+2:1, and it gives 51.8% at 192 weighted queues. The 84.24 um height of the
+plan is kept, because two slices and the 12 um channel must fit the die's
+height, and the rest is taken in width. A margin of 1.08 um on every side
+holds the pins, so the die is 170.208 x 86.4 um. Both die sizes are
+multiples of the top's placement steps (0.432 um in x, 2.16 um in y).
 
 The slice master has its spine side on the east. From west to east the core
 holds the following.
@@ -80,7 +80,7 @@ first pin is centred 0.060 um above the macro's edge). The core edge at
 The flow unit (``u_flow``, 109 cells, 23.7 um2) stands in the pin channel
 between the queue-state and flow-state files and below them, over
 x = 143.2 to 152.9 um and y = 41.6 to 67.5 um in the routed slice. The room
-for the late change is the free area of the rows there, which we measured
+for the late change is the free area of the rows there, which was measured
 in the routed DEF with the macros and their halos taken out.
 
 .. list-table::
@@ -161,7 +161,7 @@ straight from its X2 register, which sits beside the slice's pins, and the
 slice drives each link output from its S3 register into the top's response
 FIFO. Outside the slice a link path is therefore a register, a few um of wire
 and a little write logic, about 60 ps of clock-to-output, 40 ps of wire and
-repeater, and the clock offset between the two levels. We give the outside
+repeater, and the clock offset between the two levels. The outside gets
 500 ps, which covers that with margin, and the inside keeps 578 ps, where the
 slice's own link registers stand next to the pins.
 
@@ -188,12 +188,12 @@ runs the other way with the same figures).
   when ``(1078 - O) + channel + (1078 - I) <= 1078``, that is when
   ``I + O >= 1078 + channel``.
 
-We take ``I = O = 620`` ps. That meets the first two rules with 10 ps to
-spare and leaves 162 ps for the channel, which covers its wire, a repeater
-and the clock offset between two slices. Inside, each slice has 458 ps from
-pin to register or register to pin, against about 42 um of wire in the
-corridor, since the registers sit at mid-height. The first budget of 580 ps
-allowed 20 ps for the top's wire and no clock offset, and the placed
+``I`` and ``O`` are both set to 620 ps. That meets the first two rules with
+10 ps to spare and leaves 162 ps for the channel, which covers its wire, a
+repeater and the clock offset between two slices. Inside, each slice has
+458 ps from pin to register or register to pin, against about 42 um of wire
+in the corridor, since the registers sit at mid-height. The first budget of
+580 ps allowed 20 ps for the top's wire and no clock offset, and the placed
 contexts used up to 600.3 ps (run flat_timing_1).
 
 Hold needs no budget of its own. Every minimum delay is 0, so each slice
@@ -207,7 +207,7 @@ The scan pins are timed in functional mode too, since the last flop of each
 chain also holds functional state. The chains reach the top's scan ports,
 which have 500 ps outside the top, through the top's buffers across the
 spine, and the placed contexts used up to 616.8 ps in and 673.1 ps out (run
-flat_timing_1). We give ``scan_in*`` and ``scan_out*`` 750 ps. Inside, the
+flat_timing_1). ``scan_in*`` and ``scan_out*`` get 750 ps. Inside, the
 first and last flops of a chain stand next to the slice's pins.
 
 ``scan_en`` keeps the 500 ps of the links. It is held in both sign-off
@@ -219,8 +219,8 @@ Shift mode
 ~~~~~~~~~~
 
 In shift mode (10 ns) the scan pins are fed from the top's scan ports, which
-have 500 ps outside the top, over up to about 200 um of the top's wiring. We
-give every slice port 1,000 ps in shift mode.
+have 500 ps outside the top, over up to about 200 um of the top's wiring.
+Every slice port gets 1,000 ps in shift mode.
 
 Summary
 ~~~~~~~
@@ -302,14 +302,14 @@ first flat run.
 Budgets in the placed contexts
 ------------------------------
 
-We measure the budgets again in the four places that the top gives the
+The budgets are measured again in the four places that the top gives the
 slice, from the flat timing of the routed top with its four routed slices
-at SS. For each instance and port group we take the delay used outside the
-slice. It counts from the clock arrival at the instance's register nearest
-the mean, late for an input and early for an output, which is how the timer
-applies the slice's budgets. An input uses its latest arrival at the first
-cells inside the slice. An output uses the part of the period that its
-required time at the driver inside the slice leaves, less the 33 ps of
+at SS. For each instance and port group the delay used outside the slice
+is taken. It counts from the clock arrival at the instance's register
+nearest the mean, late for an input and early for an output, which is how
+the timer applies the slice's budgets. An input uses its latest arrival at
+the first cells inside the slice. An output uses the part of the period that
+its required time at the driver inside the slice leaves, less the 33 ps of
 setup uncertainty. The top's own ports keep their reference at the top's
 registers, as in the top's sign-off. A group is closed when the worst of the
 four instances uses no more than its budget. ``make flat-timing`` writes the

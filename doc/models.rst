@@ -280,7 +280,7 @@ Findings for the specification
   With one request per core, only a REL from another core can meet it, and
   the slice answers that one BAD_TAG. The rule is kept.
 
-We had to decide the following where the specification is silent. Each is
+The following had to be decided where the specification is silent. Each is
 how the models behave.
 
 - A request that the top answers itself needs a response credit and answer

@@ -123,10 +123,10 @@ mutant inverts it in both, so the two inversions cancel at the top's pins.
 Only the wire between the slices differs, which the bench cannot see from
 the pins, so no test was added.
 
-Before the RTL patch existed we checked the bench against a throwaway
-change of our own in a scratch copy (never committed) and against four
-faults in it. Each was caught by ``late_change`` and by the patched
-``flows``, and ``drop_retry`` caught the second.
+Before the RTL patch existed, the bench was checked against a throwaway
+change in a scratch copy (never committed) and against four faults in it.
+Each was caught by ``late_change`` and by the patched ``flows``, and
+``drop_retry`` caught the second.
 
 .. list-table::
    :header-rows: 1

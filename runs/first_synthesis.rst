@@ -1,7 +1,7 @@
 First synthesis of the slice and the top
 ========================================
 
-We synthesized the slice at the SS corner with LVT first and SLVT allowed,
+The slice was synthesized at the SS corner with LVT first and SLVT allowed,
 registers kept by name and polarity, and instantiated clock gates kept, with
 the slice's constraints in the layout flow's mode (scan enable free). The top
 was synthesized the same way with ``wqs_slice`` as a black box. Cell counts
@@ -110,7 +110,7 @@ estimate meets the clock with 2 ps to spare. SLVT is 3.4% of the cells.
 Decision
 --------
 
-- We recommend ``WEIGHTED_QUEUES = 192`` as the RTL default.
+- ``WEIGHTED_QUEUES = 192`` is recommended as the RTL default.
 - The slice outline is fixed at a core of 172.368 x 84.24 um from run 1
   (``doc/budgets.rst``). The run 2 RTL fills it to 52.5% at 256 and 50.5% at
   192, both within the 3 points that the floorplan check allows. If the

@@ -1,7 +1,7 @@
 Flat timing of the top with its four slices, first run
 ======================================================
 
-We timed the routed top flat, with the four routed slices read from their
+The routed top was timed flat, with the four routed slices read from their
 own netlist and SPEF, and beside it each level alone from the same files.
 ``make flat-timing`` runs one session for each level (flat, slice, top),
 mode (func, shift) and corner (SS, FF), each with that corner's Liberty
@@ -79,7 +79,7 @@ The worst setup path at SS is inside each slice, from
 ``u_pipe.s1_queue[4]`` to ``u_pipe.s1_same_s3``, and the worst hold path at
 FF is the scan path from ``u_sched.queue[6].weighted.credit[1]`` to
 ``u_sched.queue[52].weighted.weight[0]``. Both have the slack that they
-have in the slice alone. We expected hold inside a slice to lose a few ps
+have in the slice alone. Hold inside a slice was expected to lose a few ps
 flat, but the worst hold path gives +7.4563 ps in both runs. Launch and
 capture share the slice's tree down to its first buffer. That buffer sees
 a slew of 11.8 ps from the top's leaf buffer against 6.9 ps from the

@@ -3,10 +3,10 @@ Flat timing after the budget, reset and port changes
 
 The first flat run (``flat_timing_1.rst``) left three of the slice's port
 budgets open in functional mode: the fabric inputs (600.3 ps of 580) and the
-scan pins (616.8 ps in and 673.1 ps out, of 500). We raised the fabric
-budget to 620 ps and the functional scan budget to 750 ps, as
-``doc/budgets.rst`` derives, and routed the slice and then the top again.
-Three more flat runs followed, each of which called for one change.
+scan pins (616.8 ps in and 673.1 ps out, of 500). The fabric budget was
+raised to 620 ps and the functional scan budget to 750 ps, as
+``doc/budgets.rst`` derives, and the slice and then the top were routed
+again. Three more flat runs followed, each of which called for one change.
 
 .. list-table::
    :header-rows: 1

@@ -19,8 +19,8 @@ of ``runs/signoff.csv``.
 The slice came out identical to the staged build (slice_route_5), netlist
 and SPEF alike. The top did not: its synthesized netlist, floorplan and grid
 are identical, but global placement diverges from iteration 80, the first
-timing-driven one, and the layout differs from there on. We did not find
-the cause. Its figures:
+timing-driven one, and the layout differs from there on. The cause was not
+found. Its figures:
 
 .. list-table::
    :header-rows: 1

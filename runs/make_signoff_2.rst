@@ -21,7 +21,7 @@ since no input of a stage changed. This took 35 minutes::
 Both levels passed the record check against ``runs/signoff.csv``, which
 slice_signoff_6 and top_signoff_7 had written.
 
-Every file that we compared is byte for byte the same as in the staged
+Every file that was compared is byte for byte the same as in the staged
 build that those two runs judged (sha256, first 12 digits):
 
 .. list-table::

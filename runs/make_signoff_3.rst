@@ -60,7 +60,7 @@ The drc check takes most of each top run (2,490 s in top_signoff_8).
 Same files as before
 --------------------
 
-Every file that we compared equals, byte for byte, the one of the staged
+Every file that was compared equals, byte for byte, the one of the staged
 builds (sha256, first 12 digits):
 
 .. list-table::
@@ -171,7 +171,7 @@ Not run or not checked
   them (0 violations). That is why the frozen check counts 22,993 nets
   rerouted. Cells and pins stayed in place, and the sign-off checks judge
   the new wires, but the slice's wiring outside the cone is not the frozen
-  wiring. We did not try to hold the other wires.
+  wiring. Holding the other wires was not tried.
 - The ECO's mutant runs left the two survivors of the frozen sign-off: the
   next-pointer read enable stuck at 1, which reads only while the data is
   unused, and the fabric credit inverted in every slice, which cancels

@@ -3,9 +3,9 @@ Rebuilding the top from a clean checkout
 
 The staged top (top_route_9) and the top of the clean-checkout run
 (make_signoff_1) had the same netlist, floorplan and grid, but their global
-placements parted at iteration 80, the first timing-driven one. We found that
-the staged placement had been made on the views of an older slice and was
-never redone. After the fix, six clean checkouts at three commits built both
+placements parted at iteration 80, the first timing-driven one. The staged
+placement had been made on the views of an older slice and was never
+redone. After the fix, six clean checkouts at three commits built both
 levels to the same bytes at every stage, and their top is the one that
 make_signoff_1 built.
 
@@ -59,10 +59,10 @@ the same DEF again when it was run a second time, so the placer repeats at a
 fixed thread count. The
 views of the 09:28 slice no longer exist. A slice built at 840a011 does not
 match the 09:28 log (extraction ``func slow setup 20.3``), so the tree then
-held changes that were never committed, and we could not repeat the staged
-placement itself.
+held changes that were never committed, and the staged placement itself
+could not be repeated.
 
-We also compared the other inputs of global placement. Both runs used 4
+The other inputs of global placement were also compared. Both runs used 4
 threads, ``SIGNOFF_MODE=flow`` and relative paths under ``build/``, and the
 staged stamps hold the same hashes of the SDC, the scripts and
 ``tools/tools.mk`` (and so the wire values) as the clean builds. The replay
@@ -74,7 +74,7 @@ Fix
 
 ``flow/top.mk`` now hashes the slice's LEF and slow Liberty into the stamp of
 every stage that sources ``design.tcl``, and makes the views prerequisites
-of those stamps. We checked it on copies of a finished build, with only the
+of those stamps. It was checked on copies of a finished build, with only the
 slow Liberty replaced by the one of the 840a011 slice:
 
 .. list-table::
@@ -231,9 +231,9 @@ What was not checked
   rebuilt top.
 - The sign-off command was not run on these builds. Their console figures
   match make_signoff_1, whose top passed sign-off with setup +49.2 ps.
-- The outputs of make_signoff_1 are gone, so we compared them through its
-  console lines only. It ran with an empty HOME, and our builds did not, which
-  the matching figures suggest does not matter.
+- The outputs of make_signoff_1 are gone, so they were compared through its
+  console lines only. It ran with an empty HOME, and the builds of this
+  record did not, which the matching figures suggest does not matter.
 - The slice's early views (``place_views``), the reports and the pictures
   were not compared. The kit's own files are not hashed by any stamp, because
   they are installed and read only.

@@ -1,10 +1,10 @@
 Scan shift and four-state reset runs
 ====================================
 
-We shifted patterns through every scan chain of the placed netlists of
-both levels, and ran the RTL and the placed slice in four states through
-reset and a few requests. Neither check is part of the sign-off command,
-which does not trace chains, so both are the project's own.
+Patterns were shifted through every scan chain of the placed netlists of
+both levels, and the RTL and the placed slice were run in four states
+through reset and a few requests. Neither check is part of the sign-off
+command, which does not trace chains, so both are the project's own.
 
 What was run
 ------------
@@ -267,7 +267,7 @@ and the bench ends with exit 1 and reports slice 3. It reported this:
    FOUR STATE FAIL
 
 The other seven ``client_req_credit`` bits were unknown from cycle 149 as
-well. We also made sure that the target itself fails when the check does
+well. It was also checked that the target itself fails when the check does
 not do its work:
 
 .. list-table::

@@ -12,7 +12,7 @@ Cause
 The chains were stitched by location right after global placement, in a
 serpentine over 4.32 um bands, when there was no clock tree yet. Every hop
 of a chain is a minimum path from one flop's QN to the next flop's SI, with
-a few ps of wire. We timed the slice's CTS stage up to just before repair,
+a few ps of wire. The slice's CTS stage was timed up to just before repair,
 on the main build's placement, at both corners and in the modes flow, func
 and shift:
 
@@ -52,7 +52,7 @@ bear on hold.
 So the hold buffers did not come from hops that would fail sign-off. They
 came from a chain order that ignores the tree, so that about a fifth of the
 hops landed on a later leaf, and from the 10 ps margin that repair keeps
-for the routes and for flat timing. We kept the margin.
+for the routes and for flat timing. The margin was kept.
 
 Fix
 ---
@@ -76,10 +76,10 @@ before repair:
 At the slice 77 of the hops go to a later leaf, and the chains' hop length
 grew from 9,692 to 10,746 um (sum of the Manhattan distances between
 flops). At the top 142 hops go to a later leaf, and the length grew from
-15,369 to 21,702 um. We tried penalties of 10 and 40 um at the slice (114
-and 89 SI endpoints under the margin, against 96 at 20 um) and a rule that
-demands the next leaf be 3 or 6 ps earlier, which left more hops under the
-margin (135 and 142).
+15,369 to 21,702 um. Penalties of 10 and 40 um were tried at the slice
+(114 and 89 SI endpoints under the margin, against 96 at 20 um), and so was
+a rule that demands the next leaf be 3 or 6 ps earlier, which left more hops
+under the margin (135 and 142).
 
 The first version also moved the end of each chain to a new last flop, by
 reconnecting the first buffer or inverter on the path to scan_out. At the

@@ -5,7 +5,7 @@ The slice's supply pins are its M5 straps, and the top reaches them only
 through the stacked vias under its M8 straps (Top floorplan, section Power
 grid). Until now the slice's IR check fed each net over the whole length of
 its 63 M5 pin shapes, so the drop along M5 between two rows of vias was never
-counted. We now feed the check at the via stacks that the routed top really
+counted. The check is now fed at the via stacks that the routed top really
 places over the slice.
 
 Feed points
@@ -40,8 +40,8 @@ same net, otherwise the script stops.
 
 Each mirrored copy has exactly the sites of the R0 copy beside it. The north
 and south rows are 97.2 um apart, which is 22.5 M8 pitches, so VDD and VSS
-trade places between them and no site is common to all four instances. We
-therefore take the sparsest instance on each net: ``u_slice2`` for VDD (rows
+trade places between them and no site is common to all four instances. The
+sparsest instance on each net is therefore taken: ``u_slice2`` for VDD (rows
 at y = 3.67 to 81.43 um) and ``u_slice0`` for VSS (the same rows). That gives
 1,197 feed points for each rail, one on each of the 63 pins in each of 19
 rows. The pins run from y = 1.07 to 85.33 um, so their top 3.9 um lies beyond
@@ -89,8 +89,8 @@ Not checked
 -----------
 
 - The denser pattern (20 rows, as VDD has in the north slices) was not run.
-  It puts vias within 1.74 um of the north end of the pins, so we expect
-  less drop from it than from the pattern we took.
+  It puts vias within 1.74 um of the north end of the pins, so it is
+  expected to give less drop than the pattern that was taken.
 - No whole sign-off was run, and the top's own IR check was not rerun.
 - The feed points follow the top's grid. A change of the M8 pitch or offset,
   or of the slices' placement, needs the script run again after the top is

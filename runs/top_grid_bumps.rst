@@ -4,7 +4,7 @@ Top grid fed from the bumps
 Release 1.0 signed off the top's static drop with its grid fed along the
 whole length of every M9 strap. Fed from the chip's bump array (run
 top_ir_bumps_50, ``runs/top_ir_bumps.rst``) it read 3.05% on VDD and 3.11%
-on VSS against the top's 2% share. We redesigned the grid for that feed,
+on VSS against the top's 2% share. The grid was redesigned for that feed,
 derived in Top floorplan, section Power grid. This record gives the runs
 that decided it.
 
@@ -257,8 +257,8 @@ Causes, from the positions:
 - The band rows now read 0.90 to 0.94%, against 1.68% and 1.26% fed along
   the straps in release 1.0.
 
-Each is below the share with 0.69 points of margin or more, so we changed
-nothing further.
+Each is below the share with 0.69 points of margin or more, so nothing
+further was changed.
 
 Sign-off on the new grid
 ------------------------
@@ -288,7 +288,7 @@ M8.S.8, with 177 markers in the sampled windows: the deck asks 1 um between
 M8 shapes when either has an edge of 1 um or more, so every pair of the new
 M8 straps, 0.5 um apart over the whole die, breaks it. The technology LEF
 asks 0.5 um at this width, and the router's checker passes them. Sign-off
-does not judge the class, and we list it as a weakness of this grid. The
+does not judge the class, and it is listed as a weakness of this grid. The
 stacked vias raised V7.M8.AUX.2 from 13,992 to 24,769 and V5.M6.AUX.2 from
 28,455 to 39,061 markers, both classes of the stock blocks.
 

@@ -1,13 +1,13 @@
 Top static drop fed at bump sites
 =================================
 
-We fed the top's grid from a bump array over the die instead of along every
-M9 strap. At a rail pitch of 50 um the drop is 3.05% on VDD and 3.11% on VSS
-with the 1.6 um M9 straps. With the straps widened to 4 um it falls to 2.23%
-and 2.20%, which is still above the top's share of 2%. Neither the wider
-straps nor the sources are in the layout or the sign-off configuration yet.
-Added to the slice's own 0.66%, the rails reach 2.89% and 2.86% against the
-3% limit.
+The top's grid was fed from a bump array over the die instead of along
+every M9 strap. At a rail pitch of 50 um the drop is 3.05% on VDD and 3.11%
+on VSS with the 1.6 um M9 straps. With the straps widened to 4 um it falls
+to 2.23% and 2.20%, which is still above the top's share of 2%. Neither the
+wider straps nor the sources are in the layout or the sign-off configuration
+yet. Added to the slice's own 0.66%, the rails reach 2.89% and 2.86% against
+the 3% limit.
 
 Bump map
 --------
@@ -28,7 +28,7 @@ table of a sign-off configuration. The map is a staggered array:
   point. With the straps at 10.8 um per net, every pad covers one or two of
   them, and no bump was left without a strap.
 
-We chose 50 um per rail because it is the pitch at which the sign-off
+50 um per rail was chosen because it is the pitch at which the sign-off
 command's closing notes report bump-fed grids on ASAP7 (sections "Power" and
 "asap7, at 20,000 cells and more"), and because a nearest pitch of 35 to
 40 um is what a fine-pitch flip-chip or micro-bump array over a block of
@@ -46,18 +46,19 @@ with ``signoff run --only power,ir`` on a scratch copy of
    python3 flow/top/bump_sources.py build/wqs_top/6_final.def --config scratch.toml
    signoff run scratch.toml --only power,ir --out build/ir_bumps_50 -j 4
 
-For top_ir_m9_4um we changed the M9 stripe in ``flow/top/grid.tcl`` to
-``-width 4.0 -spacing 1.4`` at the same 10.8 um pitch and offset, and rebuilt
-the top from the grid stage to extraction and GDS on the final slice of the
-main build. The sources were written into ``signoff/wqs_top.toml`` itself and
-the run was ``signoff run signoff/wqs_top.toml --only power,ir,grid,routing
--j 4``. Both changes were reverted after the run. top_ir_m9_4um_40 ran
+For top_ir_m9_4um the M9 stripe in ``flow/top/grid.tcl`` was changed to
+``-width 4.0 -spacing 1.4`` at the same 10.8 um pitch and offset, and the
+top was rebuilt from the grid stage to extraction and GDS on the final slice
+of the main build. The sources were written into ``signoff/wqs_top.toml``
+itself and the run was
+``signoff run signoff/wqs_top.toml --only power,ir,grid,routing -j 4``. Both
+changes were reverted after the run. top_ir_m9_4um_40 ran
 ``--only power,ir`` on a scratch copy with ``--pitch 40`` on the same
-layout. The grid and routing
-checks passed (7 of 7 and 6 of 6 items), and the router reported no
-violation. After extraction, mode func had a setup slack of +51.3 ps and a
-hold slack of +29.3 ps at the slow corner, and a hold slack of +10.0 ps at
-the fast corner, against +51.9, +29.3 and +9.9 ps in the main build.
+layout. The grid and routing checks passed (7 of 7 and 6 of 6 items), and
+the router reported no violation. After extraction, mode func had a setup
+slack of +51.3 ps and a hold slack of +29.3 ps at the slow corner, and a
+hold slack of +10.0 ps at the fast corner, against +51.9, +29.3 and +9.9 ps
+in the main build.
 
 Power was 294.3 mW in each run, with each slice at the 61.35 mW of its own
 run.
@@ -230,8 +231,8 @@ Not checked
   17 fewer bumps than VDD. It served only to see how the drop follows the
   pitch.
 - In the 50 um map, the last VDD column is 44.6 um from the east edge of the
-  die and the first VSS column 44.6 um from the west edge. We did not try
-  other offsets of the array.
+  die and the first VSS column 44.6 um from the west edge. Other offsets of
+  the array were not tried.
 - The slice's 0.48% was measured with the slice fed over its own pins, not
   through the top's grid.
 - The generator stops with an error on a DEF without M9 supply stripes

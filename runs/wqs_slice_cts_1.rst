@@ -2,10 +2,10 @@ Slice clock tree
 ================
 
 The slice's clock ``clk`` reaches 4,953 scan flops, 19 clock gates and the
-twelve clock pins of the eight memories. We build the tree on the placed
-slice of ``slice_place_3`` with ``make cts-slice`` (4 threads), then repair
-setup at the slow corner and hold at the fast corner with 10 ps of hold in
-hand.
+twelve clock pins of the eight memories. The tree is built on the placed
+slice of ``slice_place_3`` with ``make cts-slice`` (4 threads), and setup is
+then repaired at the slow corner and hold at the fast corner with 10 ps of
+hold in hand.
 
 Memory clock pins
 -----------------
@@ -21,9 +21,9 @@ net, because their clock pins lie at the top of the banks, 45 um from any
 leaf. The latest memory pin then came 38 ps after the latest register at
 the slow corner (318.7 against 280.7 ps). Feeding the memories one level
 higher instead put five long wires on a BUFx2, which then slewed at 125 ps
-and took 85 ps, late for every register behind it. We now take each feed
-net once only, at the leaf level, and the memories come 4 to 22 ps after the
-registers' mean at the slow corner and 3 to 14 ps at the fast corner.
+and took 85 ps, late for every register behind it. Each feed net is now
+taken once only, at the leaf level, and the memories come 4 to 22 ps after
+the registers' mean at the slow corner and 3 to 14 ps at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ registers' mean at the slow corner and 3 to 14 ps at the fast corner.
 Skew bound
 ----------
 
-Left free, the tree builder spends skew on setup. We bound it at 20 ps
+Left free, the tree builder spends skew on setup. It is bounded at 20 ps
 (``CTS_ARGS`` in ``tools/tools.mk``). The hold repair then needs fewer
 buffers, mostly on the scan paths (flop output straight into the next
 flop's SI) and on short register-to-register paths. Both runs below are

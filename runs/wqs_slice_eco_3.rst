@@ -4,12 +4,13 @@ Incremental route of the ECO as it stood
 Release 1.2 routed the ECO slice twice. The incremental route of the nets
 that the patch touched left violations, so the stage then destroyed the wire
 of every signal net and routed the whole slice again. To find out why the
-incremental route failed, we ran the ECO stage of release 1.2 unchanged up to
-the end of that first route, at four threads, and kept its database and the
-router's report (run eco_incremental_0). It repeats the 1.2 result exactly:
-49 violations after 768 s of detailed routing. ``flow/eco/route_markers.tcl``
-sorts the markers by place and measures each place. ``flow/eco/rerouted_nets.py``
-compares the wires with the frozen slice net by net.
+incremental route failed, the ECO stage of release 1.2 ran unchanged up to
+the end of that first route, at four threads, and its database and the
+router's report were kept (run eco_incremental_0). It repeats the 1.2 result
+exactly: 49 violations after 768 s of detailed routing.
+``flow/eco/route_markers.tcl`` sorts the markers by place and measures each
+place. ``flow/eco/rerouted_nets.py`` compares the wires with the frozen
+slice net by net.
 
 What the route left
 -------------------

@@ -157,7 +157,7 @@ may not change, so the repair buffers the new loads off those nets.
 
 Holding the repair to cells of the same footprint (eco_route_16) gave a
 layout byte for byte that of eco_route_11: the option changed none of the
-repair's choices here, and we did not trace why.
+repair's choices here, and the reason was not traced.
 
 Chosen
 ------

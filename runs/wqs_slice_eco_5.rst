@@ -17,8 +17,8 @@ alone does not hand the wires to the timer. It reports this and goes on::
    [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction
 
 So the repair, and its printed slack, still used the global-route estimates
-from before detailed routing. We read the release layout (DEF 28b948fb2689)
-both ways in a session of the stage's own setup:
+from before detailed routing. The release layout (DEF 28b948fb2689) was
+read both ways in a session of the stage's own setup:
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ On extracted wires the repair found 36 endpoints under 15 ps, and it changed
 fewer cells than the repair of release_1_3 (96 buffers, 395 resized). The untouched nets moved rose,
 however, from 856 to 900, and the 5 ps trial moved more than the 15 ps one.
 The second route's moves follow where the changed nets run, not how many
-there are, so the margin is not a handle on them. We kept 15 ps.
+there are, so the margin is not a handle on them. The margin stays at 15 ps.
 
 ``make eco-slice`` gave the DEF of eco_route_18 byte for byte (42d041df0f52),
 in 17.5 minutes with 898 s and 122 s of detailed routing.
@@ -215,4 +215,4 @@ Not checked
 - The untouched-net target stays missed (3.17% against 3%) and open in
   ``signoff/pending``.
 - The stage's extraction reads setup about 19 ps under sign-off's on the
-  same layout. We did not trace the difference; it errs on the safe side.
+  same layout. The difference was not traced. It errs on the safe side.

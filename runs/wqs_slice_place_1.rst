@@ -1,10 +1,10 @@
 Slice placement, first run
 ==========================
 
-We took the slice from the netlist of the first committed RTL (run 2 of the
-first synthesis, 256 weighted queues) through the floorplan, global
-placement, scan stitching, repair and detailed placement, and timed it at
-the SS corner in functional and shift mode. The picture is
+The slice was taken from the netlist of the first committed RTL (run 2 of
+the first synthesis, 256 weighted queues) through the floorplan, global
+placement, scan stitching, repair and detailed placement, and timed at the
+SS corner in functional and shift mode. The picture is
 ``runs/wqs_slice_place.png``.
 
 What was run

@@ -2,11 +2,11 @@ Slice placement at 192 weighted queues
 ======================================
 
 The first synthesis put the slice at 28,193 cells with 256 weighted queues
-and 25,890 with 192, both above the planned 25,000. We set WEIGHTED_QUEUES
-to 192, the value nearest the plan, fixed the outline from that netlist at
-52% starting utilization, and ran the slice from synthesis through detailed
-placement again, then the slice's views and the top through detailed
-placement on the new outline.
+and 25,890 with 192, both above the planned 25,000. WEIGHTED_QUEUES was set
+to 192, the value nearest the plan, and the outline was fixed from that
+netlist at 52% starting utilization. The slice then ran from synthesis
+through detailed placement again, and after it the slice's views and the top
+through detailed placement on the new outline.
 
 What was run
 ------------

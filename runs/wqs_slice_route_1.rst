@@ -4,8 +4,8 @@ Slice routing on the committed floorplan
 The slice is routed from the clock tree of ``slice_cts_1`` with ``make
 route-slice`` (8 threads): global routing on M2 to M5, repair of setup,
 hold and slew on the global routes, detailed routing, the antenna check and
-fillers. The run does not close. The cause is the floorplan, and we record
-here how we found it and three trial outlines that route far better.
+fillers. The run does not close. The cause is the floorplan. This record
+shows how it was found and gives three trial outlines that route far better.
 
 Where it fails
 --------------
@@ -51,19 +51,19 @@ files, about 840, and they leave it through the same strip. The crowded
 place lies under the flow-state file, where the channel's nets and the
 crossing nets meet.
 
-Settings of the router cannot add tracks to that cut, so we did not sweep
-them. Repair does not help either. The repair on the global routes ended at
+Settings of the router cannot add tracks to that cut, so they were not
+swept. Repair does not help either. The repair on the global routes ended at
 +31.4 ps, and the detours of the next incremental route took setup to
 -277.2 ps.
 
 Trial outlines
 --------------
 
-We placed the register files in a row along the north edge, east of the
-banks, in scratch copies of the floorplan, and ran the committed placement,
-clock tree and routing scripts on each. The row is 53.4 um wide and leaves
-12.6 um at the spine side, and the cut below it is 50 um tall. The netlist,
-core and pins are unchanged.
+The register files were placed in a row along the north edge, east of the
+banks, in scratch copies of the floorplan, and the committed placement,
+clock tree and routing scripts ran on each. The row is 53.4 um wide and
+leaves 12.6 um at the spine side, and the cut below it is 50 um tall. The
+netlist, core and pins are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -111,13 +111,13 @@ that pair onto the same offset from the M3 and M5 tracks as the first pair,
 and the violations moved to the pin columns of the two R0 files instead, so
 the place of the macros on the tracks is not the whole cause.
 
-To test the stripes as the cause, we gave row B a run-time copy of the LEF
-in which the M4 supply stripes run from 0.088 to 8.272 um in place of 0.048
-to 8.312 um, 40 nm short at each end, and named it under ``[[macro]]`` in a
-scratch sign-off configuration. The memory grid still meets every stripe,
-since the M5 straps cross them inside the macro. Row B then routed with no
-violation, and the sign-off command passed routing, drc, lvs, macros,
-placement, grid, electrical, slack and clocks on it.
+To test the stripes as the cause, row B was given a run-time copy of the
+LEF in which the M4 supply stripes run from 0.088 to 8.272 um in place of
+0.048 to 8.312 um, 40 nm short at each end, and the copy was named under
+``[[macro]]`` in a scratch sign-off configuration. The memory grid still
+meets every stripe, since the M5 straps cross them inside the macro. Row B
+then routed with no violation, and the sign-off command passed routing, drc,
+lvs, macros, placement, grid, electrical, slack and clocks on it.
 
 .. list-table::
    :header-rows: 1

@@ -3,11 +3,11 @@ Slice routing with the register files in a row
 
 The first route and sign-off of the slice (``wqs_slice_route_1.rst``,
 ``wqs_slice_signoff_1.rst``) failed under the register files, which the plan
-stacks two high. We moved the four files into one row along the north edge,
-the two next-pointer files facing each other and queue state facing flow
-state, and gave the flow and the sign-off a run-time copy of the register
-file's LEF whose M4 supply stripes end 40 nm earlier at both sides (the
-kit's stripes end 24 nm from the M4 signal pins, against 40 nm of M4
+stacks two high. The four files were moved into one row along the north
+edge, the two next-pointer files facing each other and queue state facing
+flow state, and the flow and the sign-off were given a run-time copy of the
+register file's LEF whose M4 supply stripes end 40 nm earlier at both sides
+(the kit's stripes end 24 nm from the M4 signal pins, against 40 nm of M4
 spacing). These are the trial outline and LEF of the first record, now in
 ``flow/slice/floorplan.tcl``, ``flow/kit.tcl`` and the Makefile.
 

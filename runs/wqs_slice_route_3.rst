@@ -6,7 +6,7 @@ on VSS (1.04% against the slice's 1%), at a clock buffer in the pin channel
 between the queue-state and flow-state files on the north edge. The cells
 there are fed over the M1 and M2 rails from M5 straps 5.4 um apart, and the
 memories' current (3 mW each by the specification) joins the same straps.
-We halved the M5 strap pitch to 2.7 um and ran the slice again from the
+The M5 strap pitch was halved to 2.7 um and the slice ran again from the
 floorplan.
 
 What was run

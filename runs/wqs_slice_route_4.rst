@@ -3,11 +3,11 @@ Slice routed on the placed contexts' budgets
 
 Flat timing of the first routed top with its slices
 (``flat_timing_1.rst``) found the slice's fabric inputs using 600.3 ps of
-their 580 ps budget, and its scan pins up to 673.1 ps of 500. We raised the
-fabric budget to 620 ps and the functional budget of ``scan_in*`` and
+their 580 ps budget, and its scan pins up to 673.1 ps of 500. The fabric
+budget was raised to 620 ps and the functional budget of ``scan_in*`` and
 ``scan_out*`` to 750 ps (``doc/budgets.rst``), in
-``constraints/wqs_slice.sdc`` and ``signoff/wqs_slice.impl.toml``, and
-built the slice again from synthesis. The constraints are an input of every
+``constraints/wqs_slice.sdc`` and ``signoff/wqs_slice.impl.toml``, and the
+slice was built again from synthesis. The constraints are an input of every
 stage, so ``make`` ran them all.
 
 The first run of this kind (``slice_route_4``) also gave ``scan_en`` the

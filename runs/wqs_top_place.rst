@@ -1,8 +1,8 @@
 Top placement, first runs
 =========================
 
-We took the top from its synthesized netlist through detailed placement,
-with the slices as hardened blocks, and timed it at the slow corner. The
+The top was taken from its synthesized netlist through detailed placement,
+with the slices as hardened blocks, and timed at the slow corner. The
 floorplan, grid and stage scripts are those in ``flow/top/``, and the
 floorplan is described in Top floorplan.
 

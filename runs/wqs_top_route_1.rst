@@ -1,8 +1,8 @@
 Top clock tree, routing and GDS, first runs
 ===========================================
 
-We took the placed top (``3_2_detail_place.odb``, setup +43.9 ps at SS,
-hold -5.4 ps on ``rst_n`` with ideal clocks) through the clock tree,
+The placed top (``3_2_detail_place.odb``, setup +43.9 ps at SS, hold
+-5.4 ps on ``rst_n`` with ideal clocks) was taken through the clock tree,
 routing, extraction and the assembled GDS, on the routed slice's views.
 The stages are ``flow/top/cts.tcl``, ``route.tcl``, ``final.tcl`` and
 ``extract.tcl``, and ``make cts-top route-top final-top gds-top
@@ -43,9 +43,9 @@ signoff/wqs_top.toml --only slack,electrical,routing`` ran (with
   setup at SS missed by 10.4 ps from ``fabric_n_data[190]`` into
   ``u_slice1``.
 
-We kept run 3 and ran it again through make (run 5), which gave the same
-figures to the tenth of a ps. ``build/wqs_top`` holds that run. On it we
-ran the whole sign-off, ``signoff run signoff/wqs_top.toml --out
+Run 3 was kept and run again through make (run 5), which gave the same
+figures to the tenth of a ps. ``build/wqs_top`` holds that run. The whole
+sign-off ran on it, ``signoff run signoff/wqs_top.toml --out
 build/signoff/wqs_top_full -j 8``, without ``--record``.
 
 Figures
@@ -158,8 +158,8 @@ The top's DEF is drawn from the kit's cell layouts, and the slice's
 routed GDS (``build/wqs_slice/6_final.gds``) is read last by
 ``flow/merge_gds.py`` under ``blocks``. Its cells replace those of the
 same name, so that the kit cells and vias that both layouts hold are not
-drawn twice. In run 1 we compared the merged ``wqs_slice`` cell with the
-slice's own GDS (330,077 shapes and 589,529 instances in each) and the
+drawn twice. In run 1 the merged ``wqs_slice`` cell was compared with the
+slice's own GDS (330,077 shapes and 589,529 instances in each), and the
 kit cells with the kit's layouts (``SDFHx1``: 299 shapes in each). The
 GDS of run 5 holds 205 cells (117.5 MB). Its memories stay black boxes.
 

@@ -34,7 +34,7 @@ straps that the in-flight macros cut. Every stacked via is then whole, with
 eight cuts in each of V5, V6 and V7 (11,143 of them) and a 600 nm M6 pad.
 A VDD and a VSS strap lie over each band, and a pair of M5 straps at each
 end of a band feeds its rails. The spine's M5 straps stop at the spine rows,
-clear of the client pins. We read the via definitions of the grid stage
+clear of the client pins. The via definitions of the grid stage were read
 before routing, and sign-off's drc confirmed them.
 
 Runs
