@@ -164,7 +164,19 @@ move them at all. A scratch script wrote the ECO's global-route database as
 DEF, turned every untouched net's wire into special wiring (each segment as
 a rectangle, with its half-width end extensions, and each via in place),
 read that DEF with the guides of the nets to route, and ran the stage's
-detailed route on it. The scripts are not in the repository.
+detailed route on it.
+
+The scripts are kept in ``runs/eco_held/`` as they last ran, for
+eco_held_2: ``first.tcl`` (the stage up to global route, which also writes
+the touched nets, the DEF and the guides), ``special.py`` (the held wiring
+and the freed nets, with ``MARKERS`` naming eco_held_1's marker report),
+``route.tcl`` (the detailed route, reading the folder of eco_held_2) and
+``moved.py`` (the freed nets whose wires changed). They cannot rebuild the
+trials from the repository as it stands. eco_held_0 and eco_held_1 ran
+earlier versions of ``special.py`` that were edited in place, the margin
+argument of each run was not kept, and the step that cut the global
+route's guides down to the nets to route was a command that was not saved.
+No rebuild was tried.
 
 .. list-table::
    :header-rows: 1
