@@ -156,6 +156,28 @@ ir-straps-top: $(TOP_DIR)/6_final.def
 	signoff run $(BUILD)/signoff/wqs_top_straps.toml --only power,ir --out $(BUILD)/signoff/wqs_top_straps \
 	  -j $(SIGNOFF_RUN_JOBS)
 
+# GRID RECORDS
+# The top's M8 by kind, with the gaps that the deck's M8.S.8 marks in the top's last sign-off run; the drop
+# of each rail split by layer, on the powers of that run and each slice's power in its own run; and a picture
+# of one slice pin line with its M5, stacked vias and M8.
+.PHONY: m8-table-top drop-split-top picture-grid-top
+TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/wqs_top
+SLICE_SIGNOFF_DIR ?= $(BUILD)/signoff/wqs_slice
+
+m8-table-top: $(TOP_DIR)/6_final.def
+	$(PYTHON) flow/top/m8_table.py $(TOP_DIR)/6_final.def --markers $(TOP_SIGNOFF_DIR)/drc/violations.txt
+
+drop-split-top: $(TOP_DIR)/6_final.def
+	SLICE_VIEWS=$(SLICE_VIEWS) $(PYTHON) flow/top/drop_split.py --def $(TOP_DIR)/6_final.def \
+	  --signoff $(TOP_SIGNOFF_DIR) --out $(TOP_DIR)/reports/drop_split \
+	  --slice-mw $$($(PYTHON) -c "import json; print(json.load(open('$(SLICE_SIGNOFF_DIR)/report.json'))['figures']['power_mw'])")
+
+runs/top_grid_pin_line.png: $(TOP_DIR)/6_final.gds flow/top/picture_grid.py
+	klayout -zz -rd gds=$(TOP_DIR)/6_final.gds -rd window="160 140.5 172 149" -rd title="u_slice0 pin line" \
+	  -rd out=$@ -r flow/top/picture_grid.py
+
+picture-grid-top: runs/top_grid_pin_line.png
+
 # HOLD BUDGET
 # The routed top's clock arrivals by class of sink at each corner, and the hold budget at FF of every client
 # input bit and of each class of endpoint under 60 ps.
