@@ -725,3 +725,95 @@ ER1 to ER8 are the findings.
 The reviewer found sound the counts of frozen, touched and removed nets,
 that no frozen cell moved or changed its master in the incremental route,
 and that the thread count is pinned.
+
+Review of the M8 grid for the deck's spacing
+--------------------------------------------
+
+Release 1.4 spaces the top's M8 straps 1.04 um apart, so that the deck's
+M8.S.8 (1 um beside any M8 edge of 1 um or more) finds nothing. One
+reviewer who had no part in the grid was given the requirements, the record
+of the grid it replaces (``runs/top_grid_bumps.rst`` and Top floorplan,
+section Power grid), the M8 of release 1.3 as measured from its layout with
+its 177 markers, and the proposed M8. The top's flow reaches a routed
+layout in about five minutes, and the first routed trial (top_grid_a) was
+started before the review rather than after it. Rows MG1 to MG6 are the
+findings, and each is answered by a measurement on that trial. None of them
+changed the grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - MG1
+     - The proposal underestimated the slices' local drop. With the
+       derivation's own chain (M5 3.86 ohm/um, 4.03 ohm a stacked via), vias
+       0.81 and 2.43 um from the pin's middle every 3.24 um give 4.21 ohm,
+       or 5.85 mV at 1.39 mA, not 3.3 ohm, and the proposal's own figures
+       put VSS at about 1.58%. The east end of ``u_slice1`` is fed over
+       39 um of M8 alone, so its spreading part grows with the M8 sheet.
+     - medium
+     - Measured rather than estimated. The top reads 1.474% on VDD at
+       ``u_slice1`` and 1.615% on VSS at ``u_inflight3``, within the 2%
+       share. Split by layer at ``u_slice1``, M5 takes 2.48 mV (1.37 in
+       1.3), the stacked vias 3.05 (2.87) and M8 1.31 (0.94).
+     - top_grid_check_a, drop_split_a, top_signoff_11
+   * - MG2
+     - The in-flight macros lose more stacked vias than a third. Over
+       ``u_inflight3`` each VSS M5 strap meets 8 VSS straps (24 vias against
+       39), the VSS strap at y 69.39 um misses the macro's top edge at
+       69.04 um, and the top M4 bar is 2.63 um from its nearest via.
+     - medium
+     - No change. The macro's worst point rises from 9.17 to 11.31 mV on
+       VSS, which is the top's worst, with 0.39 points left of the share.
+       The largest part is M9 (4.03 mV, the distance to the VSS bump row),
+       which no M8 change moves. Extending the macros' M5 straps into their
+       halo would need straps outside the macro grid.
+     - top_grid_check_a, drop_split_a
+   * - MG3
+     - Each band keeps only one rail's M8 strap over its rows. The south
+       band (rows 0.27 to 2.16 um) has VSS at 1.35 um and VDD at 2.97 um,
+       and the north band VDD at 190.89 and VSS at 189.27 um, so one rail
+       climbs 2.4 to 2.7 um of M5 from its rows.
+     - low
+     - No change. The band's worst points read 7.12 mV on VDD and 6.88 mV
+       on VSS (5.59 and 6.17 in 1.3), and the rise is in M8 (2.91 mV
+       against 2.02), not in M5.
+     - top_grid_check_a, drop_split_a
+   * - MG4
+     - More than the grid script changes. The slice's feed table lists the
+       top's stacked vias, so it must be written again, the slice's and the
+       ECO slice's IR runs redone, and the floorplan notes corrected.
+     - low
+     - The tables were written again by ``make update-power-tables`` (1,638
+       feed points a rail, 2,457 before), both slices' IR judged on them,
+       and the documents changed with the grid.
+     - slice_ir_a, top_signoff_11, release run
+   * - MG5
+     - Estimates fed at boxes 1 um long can miss a strap, since the new gaps
+       are 1.04 um: 16 of the 128 VSS points of such a table would touch no
+       strap.
+     - low
+     - The split by layer feeds each bump point as a box of the M9 strap's
+       width, 3.8 um square, as sign-off's table does, and its drop as laid
+       out equals sign-off's on the same layout (10.32 and 11.31 mV).
+     - drop_split_a against top_grid_check_a
+   * - MG6
+     - The straps' edges fall 0.02 um inside the edges of the slices and the
+       macro halos, which could leave partial vias if the grid cuts M5
+       there.
+     - low
+     - The grid stage reports no partial via (no PDN-0195), and every M8
+       via landing lies inside its strap.
+     - top_grid_a (grid log, ``make m8-table-top``)
+
+The reviewer found sound every M8 gap (1.04 um between straps, 1.06 um to
+the die's edges), that no strap half-covers a slice pin's end or a macro's
+M5 strap, that both rows of slices and the mirrored slices see vias of both
+rails 0.81 um from the pins' middle, that the via arrays and so M6.W.2,
+M7.W.2 and the V7 and V8 enclosures are unchanged, and that no uniform
+pattern of 0.58 um straps under the same rule gives a lower local drop.

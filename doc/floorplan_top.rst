@@ -291,15 +291,17 @@ Local drop
   grid (M8 every 4.32 um a rail) the middle of a pin lay 0.61 um from one
   via and 3.71 um from the next on one rail, and 1.55 and 2.77 um on the
   other, which costs 6.0 and 7.8 mV through the M5 and the two nearest
-  stacked vias. We therefore place the M8 straps every 1.08 um at 0.54 um
-  either side of the pins' middle line. Each rail then has vias 0.54 um on
-  one side of that line and 1.62 um on the other: 3.8 ohm for the two
-  paths, or 5.3 mV at 1.39 mA, and 4.5 mV once the further vias along the
-  pin share the current. The stacked via, not the M5, is now most of it.
-  The pitch of 2.16 um per rail is a step of the slices' outline, so the
-  north and south rows, 97.2 um apart, see the same straps, and the pins'
-  ends, which lie on 1.08 um steps from the middle, stay 0.24 um clear of
-  every strap, so every stacked via is whole.
+  stacked vias. Releases 1.1 to 1.3 placed the M8 straps every 1.08 um,
+  0.54 um either side of the pins' middle line, for 4.5 mV, but their
+  0.5 um gaps break the deck's M8 spacing (section M8 spacing below). The
+  straps now stand every 1.62 um, VSS and VDD in turn, 0.81 um either side
+  of the middle line. Each rail then has vias 0.81 um on one side of that
+  line and 2.43 um on the other, 26 along each pin, which gives 4.2 ohm, or
+  5.9 mV at 1.39 mA, with the M5 and the stacked vias in about equal parts.
+  The pitch of 3.24 um a rail is a thirtieth of the 97.2 um between the
+  north and south rows, so both rows see the same straps, and the pins'
+  ends, 42.13 um from the middle, stay 0.5 um clear of the straps beside
+  them, so every stacked via is whole.
 - Bands. The band rows beside the fabric pins are 24.4 um long and were fed
   only at both ends, so the rails' middle was 12 um from a strap. The fabric
   pins take every M5 track from 7.5 to 19.9 um, so we add a pair of M5
@@ -307,8 +309,9 @@ Local drop
   about 12.6 um, fed at both ends, which cuts its drop by 3.7 times.
 - In-flight macros. Each M4 bar takes 0.60 mA at the macro's middle and
   the M5 straps over the macro stand every 2.16 um, so the nearest lies
-  within 0.44 um (1.1 mV). The macro now has 39 stacked vias a rail,
-  against 18 to 21 before, which carry 0.29 mA and drop 1.2 mV each.
+  within 0.44 um (1.1 mV). The macro has 24 to 27 stacked vias a rail
+  (39 in releases 1.1 to 1.3, 18 to 21 in 1.0), which carry about 0.45 mA
+  and drop 1.8 mV each.
 - Spine. The spine's cells draw 1.4 W/mm2 and take their current from the
   M5 straps every 5.4 um through 0.018 um rails. A rail's drop between two
   straps is below 0.1 mV, so the spine keeps its M5 straps. Its worst cells
@@ -347,15 +350,16 @@ feeding each bump over more of its pad.
   bump column and the VSS straps likewise, and every pad then covers two
   whole straps of its own net and is fed at eight points instead of four
   or fewer.
-- M8 takes the current east and west. At 0.58 um and 1.08 um apart, VDD and
-  VSS in turn, the straps fill 54% of the layer, as much as 1.16 um straps
-  at 4.32 um would, which is the widest that the 1.0 um spacing of wide M8
-  allows there.
+- M8 takes the current east and west. Its straps are 0.58 um wide, the
+  most that the stacked vias' M6 pads allow, and must stand 1 um apart
+  (M8.S.8), so at 1.62 um a strap they fill 36% of the layer and give
+  0.401 x 3.24 / 0.58 = 2.24 ohm per square for one rail. Releases 1.1 to
+  1.3 filled 54% with 0.5 um gaps, for the 1.49 ohm per square above.
 
 Estimates
 ~~~~~~~~~
 
-We estimated each step on the routed top of release 1.0, with its grid
+Each step was estimated on the routed top of release 1.0, with its grid
 rebuilt by a variant of ``flow/top/grid.tcl`` and analysed by OpenROAD's
 ``analyze_power_grid`` with the instance powers and layer resistances of
 the sign-off run, and with each bump's feed points as boxes 1 um long on
@@ -405,10 +409,44 @@ clock tree, they read 1.22% and 1.31% (top_signoff_10), and 0.90% and
 6.0 mV at the spine's clock buffers beside the west in-flight macros, is
 0.2 mV over its share on VDD. The new placement put the clock buffer of
 ``u_inflight0`` on the rail one row higher than in release 1.0, where the
-estimate read 4.4 mV; we did not trace the difference further. The whole
+estimate read 4.4 mV; the difference was not traced further. The whole
 drop stays 5.4 and 4.8 mV below the 14 mV. The slice reads
 0.52% and 0.44% fed at the new grid's stacked vias (slice_ir_2), so the
 two levels add up to 1.75% on each rail.
+
+With the M8 of release 1.4 the routed top reads 1.47% on VDD, at the middle
+line of ``u_slice1``, and 1.62% on VSS, at ``u_inflight3`` (top_grid_check_a),
+and the slice 0.54% and 0.47% fed at the new stacked vias (slice_ir_a).
+
+M8 spacing
+~~~~~~~~~~
+
+The kit's deck asks 1 um between two M8 shapes once either has an edge of
+1 um or more (M8.S.8). Every strap of the grid has such edges, so the rule
+sets the gap between every pair of straps, of either net. The technology
+LEF asks only 0.5 um at 0.58 um width, and the router's checker follows the
+LEF, so the 0.5 um gaps of releases 1.1 to 1.3 routed clean, but the deck
+marked every one of their 177 pairs (``runs/top_grid_m8.rst``). The top
+routes no signal above M7, so every M8 shape is the grid's.
+
+The split of the bump-fed drop by layer (``make drop-split-top``) showed
+where the dense M8 paid. At the middle line of ``u_slice1`` on VDD, release
+1.3 dropped 3.4 mV in M9, 0.9 mV in M8, 2.9 mV in the stacked vias and
+1.4 mV in the slice pin's M5. So M8 itself carried little, and the dense
+straps served mostly to bring a via close to each pin's middle. Three
+layouts of 0.58 um straps with 1 um gaps were weighed:
+
+- straps every 1.62 um, 0.81 um either side of the pins' middle line, vias
+  0.81 and 2.43 um from it on both rails (4.2 ohm local);
+- VDD on the middle line and VSS 1.62 um either side, which gives VDD
+  2.7 ohm and VSS 4.7 ohm, worse on VSS, the rail with less margin;
+- 1.16 um straps every 2.16 um, which keep the M8 sheet at 1.49 ohm per
+  square but put the vias 1.08 and 3.24 um from the middle (5.1 ohm).
+
+The first was chosen. Its cost at ``u_slice1`` is 1.1 mV more in M5,
+0.4 mV more in M8 and 0.2 mV more in the vias (drop_split_a), 1.8 mV in
+all, and the in-flight macros, whose M5 straps now meet a third fewer M8
+straps, became the worst VSS point.
 
 Cost
 ~~~~
@@ -419,9 +457,10 @@ slice or an in-flight macro, twice as many as before, and the band straps
 add eight M5 straps at the band ends of the fabric pin groups, where no pin
 is. Each stacked via holds an M6 pad and an M7 pad of 0.58 um over one M5
 track, so the M6 tracks under an M8 strap can no longer run across the
-spine or a slice. M6 tracks under M8 rise from 29% to 54% of the layer.
-Over each slice there are now 4,914 stacked vias (63 pins a rail, 39 vias
-a pin), against 2,457 before. We judged the cost by global route overflow,
+spine or a slice. M6 tracks under M8 rose from 29% to 54% of the layer in
+release 1.1, and are 36% from release 1.4 on. Over each slice there were
+4,914 stacked vias in releases 1.1 to 1.3 (63 pins a rail, 39 vias a pin),
+and there are 3,276 from release 1.4 on. The cost was judged by global route overflow,
 the spine's congestion and the top's placed and routed timing before and
 after (run top_grid_1, ``runs/top_grid_bumps.rst``).
 
@@ -466,10 +505,12 @@ square beside ``u_inflight3`` at 106% of what detailed routing can fill,
 where 1.0 had one at 113% near the client pins, and detailed routing ends
 clean. Timing moves within the spread that any new placement brings.
 
-The M8 straps stand 0.5 um apart, which the technology LEF allows at their
-width. The deck's M8.S.8 asks 1 um beside any M8 edge of 1 um or more and
-marks every pair of them. Stock blocks break that rule too, so sign-off
-does not judge it, and we accept it for a grid whose M8 must be dense.
+In releases 1.1 to 1.3 the M8 straps stood 0.5 um apart, and the deck's
+M8.S.8 marked every pair. From release 1.4 they stand 1.04 um apart. The
+wider M8 pitch returns tracks to global routing (M6 1,981,967 and M7
+2,115,396, against 1,883,071 and 2,090,282), the first routes overflow
+3,915 tracks on 1,818 edges and then none, the tightest area is 107% at
+(192.7, 51.3), and detailed routing ends with no violation (top_grid_a).
 
 
 .. list-table::
@@ -497,7 +538,8 @@ does not judge it, and we accept it for a grid whose M8 must be dense.
      - each band, cut back by the slices
      - band rails, and M8
    * - M8
-     - 0.58 um straps, 1.08 um apart, 2.16 um a rail
+     - 0.58 um straps every 1.62 um, VSS and VDD in turn, 1.04 um apart,
+       3.24 um a rail, 0.81 um either side of the slices' pin middle lines
      - whole die
      - slice M5 pins, spine M5, M9
    * - M9

@@ -289,13 +289,14 @@ M9 over the whole die and is fed from the chip's bumps on its M9 straps.
      - whole die
      - the chip's bumps (supply pins of the top)
    * - M8
-     - 0.58 um straps, 0.5 um apart, VDD and VSS in turn every 1.08 um
+     - 0.58 um straps, 1.04 um apart, VSS and VDD in turn every 1.62 um,
+       0.81 um either side of the slices' pin middle lines
      - whole die
      - the slices' M5 pins, the spine's M5, the in-flight macros' M5, M9
    * - slice M5
      - 0.12 um straps, 2.7 um a rail
      - each slice
-     - M8 of the top, at 39 stacked vias a pin
+     - M8 of the top, at 26 stacked vias a pin
 
 The grid is designed for this bump map, which the chip must keep for the
 figures below to hold:
@@ -308,17 +309,17 @@ figures below to hold:
   either side of its centre.
 
 A chip grid that joins the M9 straps elsewhere, or bumps that are fewer or
-smaller, changes the drop. The M8 straps stand 0.5 um apart, as the
-technology LEF allows at their width, but the kit's deck marks them under
-M8.S.8, which asks 1 um beside any M8 edge of 1 um or more. Sign-off does
-not judge that class, because stock blocks break it too, and a chip deck
-that does will flag every pair of them. Fed along the whole length of every M9 strap
-instead, the top's drop is lower (the straps row below), which no package
-gives, so that row serves only for comparison.
+smaller, changes the drop. From release 1.4 the M8 straps stand 1.04 um
+apart, so the kit's deck finds no marker of M8.S.8, which asks 1 um beside
+any M8 edge of 1 um or more (``runs/top_grid_m8.rst``). In releases 1.1 to
+1.3 they stood 0.5 um apart and the deck marked all 177 pairs. Fed along
+the whole length of every M9 strap instead, the top's drop is lower (the
+straps row below), which no package gives, so that row serves only for
+comparison.
 
 Static IR drop is limited to 3% per rail, of which the top takes 2% and
 each slice 1%. Each slice is fed at the stacked vias that the top places
-over its M5 pins (2,457 a rail), so the drop along M5 between two vias is
+over its M5 pins (1,638 a rail), so the drop along M5 between two vias is
 counted. The figures are estimates, since each memory counts as the power
 of its typical view plus 3 mW.
 
@@ -332,36 +333,36 @@ of its typical view plus 3 mW.
      - Feed
      - Run
    * - top
+     - 1.47%
+     - 1.62%
+     - bumps
+     - top_signoff_11
+   * - slice
+     - 0.54%
+     - 0.47%
+     - stacked vias
+     - slice_ir_a
+   * - both levels added
+     - 2.01%
+     - 2.09%
+     -
+     - make targets
+   * - ECO slice
+     - 0.54%
+     - 0.47%
+     - stacked vias
+     - slice_eco_ir_a
+   * - top in release 1.3, at the bumps
      - 1.22%
      - 1.31%
      - bumps
      - top_signoff_10
-   * - slice
+   * - slice in release 1.3
      - 0.52%
      - 0.44%
      - stacked vias
      - slice_ir_2
-   * - both levels added
-     - 1.75%
-     - 1.75%
-     -
-     - top_signoff_10, slice_ir_2
-   * - top after the ECO
-     - 1.23%
-     - 1.31%
-     - bumps
-     - top_eco_signoff_3
-   * - ECO slice
-     - 0.53%
-     - 0.44%
-     - stacked vias
-     - slice_eco_ir_1
-   * - both levels added after the ECO
-     - 1.76%
-     - 1.75%
-     -
-     - release_1_2 (make targets-eco)
-   * - top, every M9 strap fed
+   * - top in release 1.3, every M9 strap fed
      - 0.90%
      - 0.81%
      - straps
@@ -381,7 +382,7 @@ The top's worst spots are the middle lines of the slices at the ends of
 each rail's bump array, the in-flight macros and the spine cells beside
 them. The slice's are clock buffers below its north edge.
 
-Power at the workload is 292.8 mW for the whole block (top_signoff_10)
+Power at the workload is 292.6 mW for the whole block (top_signoff_11)
 and 61.35 mW for one slice (slice_signoff_6), at the typical corner. At SS,
 0.63 V, the block draws 287.8 mW, or 457 mA a rail (top_power_ss_2,
 slice_power_ss).

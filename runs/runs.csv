@@ -147,3 +147,13 @@ eco_held_0,wqs_slice,"ECO detailed route with every untouched net held as specia
 eco_held_1,wqs_slice,"ECO detailed route with untouched nets held except 1,583 over the routed pins (trial; 653 of them moved)",-,-,-,-,116 router,-,wqs_slice_eco_5.rst
 eco_held_2,wqs_slice,"as eco_held_1 with 984 more freed near its markers (trial; 1,032 moved)",-,-,-,-,71 router,-,wqs_slice_eco_5.rst
 release_1_3b,all,"make signoff with --release from a clean checkout of 250257d (all four SIGNOFF PASS, own checks pass, frozen layouts unchanged; untouched nets 3.17% open), then make handoff handoff-eco",+24.7 (ECO slice),0,+9.4 (ECO slice),-,0 router,"4,248.2 um2 (ECO slice)",release_1_3b.rst
+drop_split_1_3,wqs_top,"bump-fed drop of release 1.3 split by layer (make drop-split-top; equals sign-off's 8.56 and 9.17 mV as laid out)",-,-,-,-,-,-,top_grid_m8.rst
+top_grid_a,wqs_top,"grid stage to GDS with M8 0.58 um every 1.62 um, 1.04 um gaps (first routes overflow 3,915 tracks, then 0; 986 hold buffers)",+31.0 (flow extraction),0,+9.4 (flow extraction),0,0 router,"5,813.4 um2",top_grid_m8.rst
+top_grid_check_a,wqs_top,"make grid-check-top on top_grid_a (grid PASS at global route and routed; power, IR PASS: VDD 1.474%, VSS 1.615%)",-,-,-,-,-,-,top_grid_m8.rst
+drop_split_a,wqs_top,"bump-fed drop of top_grid_a split by layer (equals sign-off's 10.32 and 11.31 mV as laid out)",-,-,-,-,-,-,top_grid_m8.rst
+slice_ir_a,wqs_slice,"power and IR of the frozen slice fed at top_grid_a's stacked vias (1,638 a rail): VDD 0.54%, VSS 0.47%",-,-,-,-,-,-,top_grid_m8.rst
+slice_eco_ir_a,wqs_slice,"power and IR of the ECO slice fed at top_grid_a's stacked vias: VDD 0.54%, VSS 0.47%",-,-,-,-,-,-,top_grid_m8.rst
+flat_timing_10,flat,"flat timing of top_grid_a with the frozen slice (every slice budget closed; fabric in 583.6, out 603.0 of 620 ps)",+31.0,0,+9.4,-,-,-,top_grid_m8.rst
+flat_eco_5,flat,"flat timing of top_grid_a with the ECO slice (every slice budget closed; fabric in 581.0, out 602.9 of 620 ps)",+7.4,0,+9.4,-,-,-,top_grid_m8.rst
+top_signoff_11,wqs_top,"sign-off of top_grid_a with --record (SIGNOFF PASS, 30 checks; drop VDD 1.474%, VSS 1.615%; 0 M8.S.8 markers, 107,426 stock markers in 14 rules)",+42.9,0,+9.4,0,0 router,"5,813.4 um2",top_grid_m8.rst
+top_eco_signoff_4,wqs_top,"partial sign-off of top_grid_a on the ECO slice (slack, power, size, routing, placement) with --record",+42.9,0,+9.4,0,-,"5,813.4 um2",top_grid_m8.rst

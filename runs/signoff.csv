@@ -35,31 +35,31 @@ wqs_top,bench_dequeue_latency_cycles,9
 wqs_top,bench_hot_queue_ops_per_cycle,1
 wqs_top,bench_ops_per_cycle,4
 wqs_top,bench_uniform_ops_per_cycle,3.28
-wqs_top,cell_area_um2,5819.16
+wqs_top,cell_area_um2,5813.37
 wqs_top,core_area_um2,78756.5
 wqs_top,die_area_um2,79642.7
 wqs_top,excepted_endpoints,0
 wqs_top,exceptions,1
-wqs_top,hold_slack_ns,0.008074
+wqs_top,hold_slack_ns,0.009392
 wqs_top,period_ns,1.111
-wqs_top,power_mw,292.758
-wqs_top,setup_slack_ns,0.051594
+wqs_top,power_mw,292.64
+wqs_top,setup_slack_ns,0.042874
 wqs_top,synth_cells,26300
 wqs_top,timed_endpoints,41404
-wqs_top,wire_length_um,336521
+wqs_top,wire_length_um,335469
 wqs_top-eco,bench_dequeue_latency_cycles,9
 wqs_top-eco,bench_hot_queue_ops_per_cycle,1
 wqs_top-eco,bench_ops_per_cycle,4
 wqs_top-eco,bench_uniform_ops_per_cycle,3.28
-wqs_top-eco,cell_area_um2,5819.16
+wqs_top-eco,cell_area_um2,5813.37
 wqs_top-eco,core_area_um2,78756.5
 wqs_top-eco,die_area_um2,79642.7
 wqs_top-eco,excepted_endpoints,0
 wqs_top-eco,exceptions,1
-wqs_top-eco,hold_slack_ns,0.007682
+wqs_top-eco,hold_slack_ns,0.009392
 wqs_top-eco,period_ns,1.111
-wqs_top-eco,power_mw,294.447
-wqs_top-eco,setup_slack_ns,0.051594
+wqs_top-eco,power_mw,294.329
+wqs_top-eco,setup_slack_ns,0.042874
 wqs_top-eco,synth_cells,26300
 wqs_top-eco,timed_endpoints,41404
-wqs_top-eco,wire_length_um,336521
+wqs_top-eco,wire_length_um,335469

@@ -72,10 +72,13 @@ dict for {index edges} $bands {
 
 # M8
 # PSM takes a slice's current in at the middle of each of its M5 pins, so each rail needs a stacked via
-# close above and below that line. M8 straps stand every 1.08 um, VDD and VSS in turn, at 0.54 um either
-# side of the pins' middle, which also keeps them clear of the pins' ends. The pitch is a step of the
-# slices' outline, so both rows of slices see the same straps. At 0.58 um the stacked vias from M5 stay
-# within the 640 nm that M6 and M7 allow across their direction.
+# close above and below that line. The deck asks 1 um between two M8 shapes once either has an edge of 1 um
+# or more (M8.S.8), which every strap has. Straps of 0.58 um every 1.62 um, VSS and VDD in turn, leave
+# 1.04 um between them and stand 0.81 um either side of the pins' middle line, so each rail has a via 0.81 um
+# and 2.43 um from it. Twice the pitch is a step of the slices' outline, so both rows of slices see the same
+# straps, and the pins' ends, 42.13 um from the middle, stay 0.5 um clear of the straps beside them, so every
+# stacked via is whole. At 0.58 um the stacked vias from M5 stay within the 640 nm that M6 and M7 allow
+# across their direction.
 set pin_y0 1e12
 set pin_y1 -1e12
 foreach mterm [[[ord::get_db] findMaster wqs_slice] getMTerms] {
@@ -93,8 +96,8 @@ foreach inst [$block getInsts] {
         break
     }
 }
-set m8_offset [expr {fmod($pin_middle + 0.54 - [$core_box yMin] / double($dbu), 2.16)}]
-add_pdn_stripe -grid core -layer M8 -width 0.58 -spacing 0.5 -pitch 2.16 -offset $m8_offset -starts_with POWER \
+set m8_offset [expr {fmod($pin_middle - 0.81 - [$core_box yMin] / double($dbu), 3.24)}]
+add_pdn_stripe -grid core -layer M8 -width 0.58 -spacing 1.04 -pitch 3.24 -offset $m8_offset -starts_with GROUND \
     -extend_to_boundary
 
 # M9

@@ -58,6 +58,10 @@ targets-check-fails:
 
 	$(call targets_fails,ir_sum,$(TARGETS_HIGH_DROP),ir_sum_vdd misses its target)
 
+	$(PYTHON) tests/targets/spoil_markers.py $(TARGETS_TOP_SIGNOFF)/report.json $(TARGETS_BAD)/m8_report.json \
+	  $(TARGETS_BAD)/m8_markers.txt
+	$(call targets_fails,m8_spacing,--top-report $(TARGETS_BAD)/m8_report.json,m8_spacing_top misses its target)
+
 	$(call targets_fails,missing_report,--top-report $(TARGETS_BAD)/none/report.json,missing file $(TARGETS_BAD)/none/report.json)
 
 	$(call targets_fails,wrong_report,--top-report $(TARGETS_SLICE_SIGNOFF)/report.json,$(TARGETS_SLICE_SIGNOFF)/report.json is not a report of wqs_top)

@@ -19,6 +19,8 @@ IR_DROP_MAX_PCT = 3.0
 OPS_PER_CYCLE_MIN = 4.0
 HOT_QUEUE_OPS_PER_CYCLE_MIN = 1.0
 DEQUEUE_LATENCY_MAX = 10
+# Sign-off leaves M8.S.8 unjudged, since stock blocks break it, but every M8 shape of the top is its grid's.
+M8_SPACING_MAX = 0
 
 SLICES = 4
 SLICE_MASTER = "wqs_slice"
@@ -420,6 +422,44 @@ def ir_rows(options):
                   total <= IR_DROP_MAX_PCT, f"top {top_drops[rail]:.3f}% and slice {slice_drops[rail]:.3f}%")
 
 
+# DECK MARKERS
+# The top's sign-off names its marker list in the deck item of its drc check. Every line of the list is a
+# rule and a box, and their number must match the check's own counts.
+MARKER_LINE = re.compile(r"(\S+)( -?[0-9]+(?:\.[0-9]+)?){4}")
+
+
+def m8_rows(options):
+    try:
+        report = json.loads(read_text(options.top_report))
+    except json.JSONDecodeError as error:
+        raise InputError(f"{options.top_report} is not JSON: {error}")
+    check = report.get("checks", {}).get("drc") if isinstance(report, dict) else None
+    if not check:
+        raise InputError(f"no drc check in {options.top_report}")
+    deck = [item for item in check.get("items", []) if item.get("name") == "deck"]
+    found = re.search(r"markers in (\S+)$", deck[0].get("text", "")) if deck else None
+    if not found:
+        raise InputError(f"no marker list named in the drc check of {options.top_report}")
+    path = found.group(1)
+    figures = check.get("figures", {})
+    try:
+        expected = figures["drc_violations"]["value"] + figures["drc_stock_markers"]["value"]
+    except (KeyError, TypeError):
+        raise InputError(f"no marker counts in the drc check of {options.top_report}")
+    count = 0
+    lines = 0
+    for number, line in enumerate(read_text(path).splitlines(), start=1):
+        match = MARKER_LINE.fullmatch(line.strip())
+        if not match:
+            raise InputError(f"unparsed line {number} in {path}: {line.strip()}")
+        lines += 1
+        count += match.group(1) == "M8.S.8"
+    if lines != expected:
+        raise InputError(f"{path} holds {lines} markers where the drc check counts {expected}")
+    yield Row("m8_spacing_top", "wqs_top", str(count), f"{M8_SPACING_MAX} at most", count <= M8_SPACING_MAX,
+              f"M8.S.8 markers of {lines} in {path}")
+
+
 # BENCH
 # A figure printed by more than one run is taken at its worst.
 BENCH_FIGURES = {
@@ -470,6 +510,7 @@ GROUPS = {
     "channels": channel_rows,
     "vt_mix": vt_rows,
     "ir_drop": ir_rows,
+    "m8_spacing": m8_rows,
     "bench": bench_rows,
 }
 
