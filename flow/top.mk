@@ -158,9 +158,10 @@ ir-straps-top: $(TOP_DIR)/6_final.def
 
 # GRID RECORDS
 # The top's M8 by kind, with the gaps that the deck's M8.S.8 marks in the top's last sign-off run; the drop
-# of each rail split by layer, on the powers of that run and each slice's power in its own run; and a picture
+# of each rail split by layer, at the top on the powers of its last run and each slice's power in its own
+# run, and in the slice fed at the top's stacked vias; and a picture
 # of one slice pin line with its M5, stacked vias and M8.
-.PHONY: m8-table-top drop-split-top picture-grid-top
+.PHONY: m8-table-top drop-split-top drop-split-slice picture-grid-top
 TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/wqs_top
 SLICE_SIGNOFF_DIR ?= $(BUILD)/signoff/wqs_slice
 
@@ -168,9 +169,13 @@ m8-table-top: $(TOP_DIR)/6_final.def
 	$(PYTHON) flow/top/m8_table.py $(TOP_DIR)/6_final.def --markers $(TOP_SIGNOFF_DIR)/drc/violations.txt
 
 drop-split-top: $(TOP_DIR)/6_final.def
-	SLICE_VIEWS=$(SLICE_VIEWS) $(PYTHON) flow/top/drop_split.py --def $(TOP_DIR)/6_final.def \
+	SLICE_VIEWS=$(SLICE_VIEWS) $(PYTHON) flow/top/drop_split.py --level top --def $(TOP_DIR)/6_final.def \
 	  --signoff $(TOP_SIGNOFF_DIR) --out $(TOP_DIR)/reports/drop_split \
 	  --slice-mw $$($(PYTHON) -c "import json; print(json.load(open('$(SLICE_SIGNOFF_DIR)/report.json'))['figures']['power_mw'])")
+
+drop-split-slice: $(SLICE_DIR)/6_final.def $(REGFILE_LEF)
+	$(PYTHON) flow/top/drop_split.py --level slice --def $(SLICE_DIR)/6_final.def --signoff $(SLICE_SIGNOFF_DIR) \
+	  --sources signoff/wqs_slice_power.toml --out $(SLICE_DIR)/reports/drop_split
 
 runs/top_grid_pin_line.png: $(TOP_DIR)/6_final.gds flow/top/picture_grid.py
 	klayout -zz -rd gds=$(TOP_DIR)/6_final.gds -rd window="160 140.5 172 149" -rd title="u_slice0 pin line" \

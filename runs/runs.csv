@@ -157,3 +157,5 @@ flat_timing_10,flat,"flat timing of top_grid_a with the frozen slice (every slic
 flat_eco_5,flat,"flat timing of top_grid_a with the ECO slice (every slice budget closed; fabric in 581.0, out 602.9 of 620 ps)",+7.4,0,+9.4,-,-,-,top_grid_m8.rst
 top_signoff_11,wqs_top,"sign-off of top_grid_a with --record (SIGNOFF PASS, 30 checks; drop VDD 1.474%, VSS 1.615%; 0 M8.S.8 markers, 107,426 stock markers in 14 rules)",+42.9,0,+9.4,0,0 router,"5,813.4 um2",top_grid_m8.rst
 top_eco_signoff_4,wqs_top,"partial sign-off of top_grid_a on the ECO slice (slack, power, size, routing, placement) with --record",+42.9,0,+9.4,0,-,"5,813.4 um2",top_grid_m8.rst
+drop_split_slice_1_3,wqs_slice,"the frozen slice's drop fed at release 1.3's stacked vias, split by layer (make drop-split-slice; 3.66 and 3.06 mV)",-,-,-,-,-,-,top_grid_m8.rst
+drop_split_slice_a,wqs_slice,"the frozen slice's drop fed at top_grid_a's stacked vias, split by layer (3.75 and 3.27 mV, equal to slice_ir_a)",-,-,-,-,-,-,top_grid_m8.rst

@@ -179,6 +179,65 @@ and the nearest via. The spine's M1 to M4 part fell because the new
 placement put the worst spine cell, the clock buffer of ``u_inflight2``, on
 another row; the grid did not change below M5.
 
+The slice's own drop is judged by its sign-off, fed at the top's stacked
+vias over its pins. ``make drop-split-slice`` splits it the same way from
+the feed points down (M5, then M4 with V4, then M1 to M3 with V1 to V3),
+with the slice's powers and the feed table of each grid (drop_split_slice_1_3
+with release_1_3b's powers, drop_split_slice_a with slice_ir_a's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 10 10 10 10
+
+   * - Rail
+     - Point, feed table
+     - M5
+     - M4
+     - M1-M3
+     - Whole
+   * - VDD
+     - clock buffer of ``u_next0`` (north edge), 1.3
+     - 0.14
+     - 0.32
+     - 3.20
+     - 3.66
+   * - VDD
+     - clock buffer of ``u_next0``, new
+     - 0.23
+     - 0.32
+     - 3.20
+     - 3.75
+   * - VSS
+     - clock buffer of ``u_flow_state`` (north edge), 1.3
+     - 0.00
+     - 0.25
+     - 2.81
+     - 3.06
+   * - VSS
+     - clock buffer of ``u_flow_state``, new
+     - 0.20
+     - 0.25
+     - 2.81
+     - 3.27
+   * - VDD
+     - ``u_flow_state`` memory, 1.3
+     - 0.67
+     - 1.26
+     - 0.00
+     - 1.93
+   * - VDD
+     - ``u_flow_state`` memory, new
+     - 2.20
+     - 1.26
+     - 0.00
+     - 3.46
+
+The slice's worst cells lose their drop in M1 to M3, beside the memories'
+clock buffers under the north edge, which no top grid reaches. The top's
+grid reaches the slice only through its M5, where a third fewer feed
+points add 0.1 to 0.2 mV at the worst cells and 1.5 mV at the memories,
+which stay below the worst cells.
+
 The new grid
 ------------
 

@@ -1,13 +1,18 @@
-# Static drop of one rail of the routed top with some layers made ideal, to split the bump-fed drop by
-# layer. It reads the DEF, the instance powers and the bump table that sign-off used, and writes the
+# Static drop of one rail of the routed top or slice with some layers made ideal, to split its drop by
+# layer. It reads the DEF, the instance powers and the feed table that sign-off used, and writes the
 # solver's voltages per instance. SPLIT_IDEAL lists the layers whose resistance is set close to zero.
 source flow/kit.tcl
 
 foreach lef $kit_lef_files {
     read_lef $lef
 }
-read_lef $::env(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-read_lef $::env(SLICE_VIEWS)/wqs_slice.lef
+if {$::env(SPLIT_LEVEL) eq "top"} {
+    read_lef [macro_lef_file fakeregfile_64x64]
+    read_lef $::env(SLICE_VIEWS)/wqs_slice.lef
+} else {
+    read_lef [macro_lef_file fakeram_256x64]
+    read_lef [macro_lef_file fakeregfile_128x64]
+}
 read_def $::env(SPLIT_DEF)
 
 set block [ord::get_db_block]
@@ -51,9 +56,9 @@ while {[gets $powers line] >= 0} {
 close $powers
 puts "drop_split: $loaded instance powers"
 
-# BUMP FEED
-# The solver feeds a net at its pins, so the top's M9 pins become plain wires and a new pin holds one box of
-# the strap's width at each bump point of the table.
+# FEED
+# The solver feeds a net at its pins, so the level's own supply pins become plain wires and a new pin holds
+# one box at each feed point of the table.
 set wire [odb::dbSWire_create $net ROUTED]
 foreach term [$net getBTerms] {
     foreach pin [$term getBPins] {
@@ -65,8 +70,9 @@ foreach term [$net getBTerms] {
 }
 set term [lindex [$net getBTerms] 0]
 set pin [odb::dbBPin_create $term]
-set m9 [$tech findLayer M9]
-set half [expr {round(1.9 * $dbu)}]
+lassign $::env(SPLIT_HALF) half_x half_y
+set half_x [expr {round($half_x * $dbu)}]
+set half_y [expr {round($half_y * $dbu)}]
 set table [open $::env(SPLIT_SOURCES)]
 set inside 0
 set points 0
@@ -78,10 +84,14 @@ while {[gets $table line] >= 0} {
     if {$inside && [string match {]*} [string trim $line]]} {
         set inside 0
     }
-    if {$inside && [regexp {\["M9", ([0-9.]+), ([0-9.]+)\]} $line -> x y]} {
+    if {!$inside} {
+        continue
+    }
+    foreach {match layer x y} [regexp -all -inline {\["(M\d)", ([0-9.]+), ([0-9.]+)\]} $line] {
         set x [expr {round($x * $dbu)}]
         set y [expr {round($y * $dbu)}]
-        odb::dbBox_create $pin $m9 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+        odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x - $half_x}] [expr {$y - $half_y}] \
+            [expr {$x + $half_x}] [expr {$y + $half_y}]
         incr points
     }
 }
@@ -91,6 +101,6 @@ if {$points == 0} {
     exit 1
 }
 $pin setPlacementStatus FIRM
-puts "drop_split: $points bump points on $::env(SPLIT_NET), ideal: $::env(SPLIT_IDEAL)"
+puts "drop_split: $points feed points on $::env(SPLIT_NET), ideal: $::env(SPLIT_IDEAL)"
 
 analyze_power_grid -net $::env(SPLIT_NET) -voltage_file $::env(SPLIT_OUT)
