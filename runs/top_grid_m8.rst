@@ -287,6 +287,21 @@ detailed route at 8 threads):
      VSS  via8_9_3800_580_5_33_114_114           2419  M8 3.688 x 0.580 um
      landings reaching past their strap: 0
 
+One pin line of ``u_slice0`` (x 160 to 172 um, y 140.5 to 149 um, the
+pins' middle line at 144.72 um), drawn by ``make picture-grid-top`` from
+the merged GDS (the first from release 1.3's GDS by the same script) with
+M5 in blue, the cuts of V5 to V7 in black and M8
+hatched in red, in release 1.3 and in top_grid_a. The slice's VDD and VSS
+pins are the blue pairs, each strap crossing of a pin of its own net holds
+a stacked via, and in release 1.3 the straps stand closer than their own
+width:
+
+.. image:: top_grid_pin_line_1_3.png
+   :width: 450
+
+.. image:: top_grid_pin_line.png
+   :width: 450
+
 The straps at the die's south and north edges stand 1.06 um from them. The
 layout against release 1.3, both built by the same flow from the same
 netlist and slice:
