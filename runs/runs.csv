@@ -159,3 +159,7 @@ top_signoff_11,wqs_top,"sign-off of top_grid_a with --record (SIGNOFF PASS, 30 c
 top_eco_signoff_4,wqs_top,"partial sign-off of top_grid_a on the ECO slice (slack, power, size, routing, placement) with --record",+42.9,0,+9.4,0,-,"5,813.4 um2",top_grid_m8.rst
 drop_split_slice_1_3,wqs_slice,"the frozen slice's drop fed at release 1.3's stacked vias, split by layer (make drop-split-slice; 3.66 and 3.06 mV)",-,-,-,-,-,-,top_grid_m8.rst
 drop_split_slice_a,wqs_slice,"the frozen slice's drop fed at top_grid_a's stacked vias, split by layer (3.75 and 3.27 mV, equal to slice_ir_a)",-,-,-,-,-,-,top_grid_m8.rst
+drc_1_3_s1,wqs_top,"drc of release 1.3's top in a second draw of windows (--seed 1): 124,503 stock markers, 177 M8.S.8",-,-,-,-,0 judged,-,top_grid_m8.rst
+drc_1_3_s2,wqs_top,"drc of release 1.3's top in a third draw (--seed 2): 123,504 stock markers, 177 M8.S.8",-,-,-,-,0 judged,-,top_grid_m8.rst
+drc_a_s1,wqs_top,"drc of top_grid_a in a second draw (--seed 1): 107,210 stock markers, 0 M8.S.8",-,-,-,-,0 judged,-,top_grid_m8.rst
+drc_a_s2,wqs_top,"drc of top_grid_a in a third draw (--seed 2): 106,463 stock markers, 0 M8.S.8",-,-,-,-,0 judged,-,top_grid_m8.rst

@@ -398,67 +398,146 @@ slice as in release 1.3). ``make targets`` passes 15 of 15, with the new
 target ``m8_spacing_top`` read from the drc check's marker list, and
 ``make targets-check-fails`` caught the list with one M8.S.8 marker added.
 
-The deck's markers by rule in the default draw of windows, release 1.3
-(release_1_3b) against the new grid (top_signoff_11):
+The deck's markers by rule in the default draw of sign-off's windows and
+in two further draws (``signoff run signoff/wqs_top.toml --only drc --seed
+N``, each with its own ``--out``), on release 1.3 (release_1_3b,
+drc_1_3_s1, drc_1_3_s2) and on the new grid (top_signoff_11, drc_a_s1,
+drc_a_s2). Each draw holds 168 of the die's 840 windows, and a seed draws
+the same windows on both layouts, since their dies are equal. Every drc
+check passed (3 of 3 items):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 22 13 13 13 13 13 13
 
    * - Rule
-     - Release 1.3
-     - New grid
+     - 1.3 default
+     - 1.3 seed 1
+     - 1.3 seed 2
+     - new default
+     - new seed 1
+     - new seed 2
    * - V5.M6.AUX.2
      - 38,698
+     - 37,738
+     - 37,657
      - 29,672
+     - 29,040
+     - 29,126
    * - V7.M8.AUX.2
      - 24,703
+     - 24,751
+     - 24,344
      - 16,420
+     - 16,574
+     - 16,253
    * - V4.M5.AUX.2
      - 24,054
+     - 24,584
+     - 24,317
      - 24,052
+     - 24,584
+     - 24,313
    * - LIG.S.4-5
      - 10,634
+     - 10,357
+     - 10,409
      - 10,649
+     - 10,352
+     - 10,381
    * - V2.M3.AUX.2
      - 10,627
+     - 10,693
+     - 10,658
      - 10,659
+     - 10,693
+     - 10,656
    * - M1.S.2
      - 10,597
+     - 10,328
+     - 10,380
      - 10,612
+     - 10,326
+     - 10,338
    * - M4.S.5
      - 4,029
+     - 4,298
+     - 3,986
      - 3,839
+     - 4,112
+     - 3,840
    * - M5.S.5
      - 732
+     - 694
+     - 698
      - 700
+     - 661
+     - 680
    * - LIG.LISD.S.7
      - 298
+     - 344
+     - 340
      - 298
+     - 344
+     - 340
    * - GATE.S.1
      - 242
+     - 231
+     - 231
      - 253
+     - 220
+     - 231
    * - M8.S.8
      - 177
+     - 177
+     - 177
+     - 0
+     - 0
      - 0
    * - V0.S.1
      - 160
+     - 173
+     - 176
      - 160
+     - 173
+     - 176
    * - M4.S.3
      - 73
+     - 90
+     - 83
      - 71
+     - 84
+     - 79
    * - M4.S.4
      - 35
+     - 44
+     - 45
      - 39
+     - 46
+     - 47
    * - GATE.ACTIVE.S.4
      - 2
+     - 1
+     - 3
      - 2
+     - 1
+     - 3
    * - all
-     - 125,061 in 15 rules
-     - 107,426 in 14 rules
+     - 125,061
+     - 124,503
+     - 123,504
+     - 107,426
+     - 107,210
+     - 106,463
+
+M8.S.8 marked 177 gaps in every draw of release 1.3, since each marker
+runs the width of the die, and none in any draw of the new grid. No rule
+is new.
 
 The via rules fall with the third fewer stacked vias (V5.M6.AUX.2 and
 V7.M8.AUX.2 mark the vias' pads, whose width differs from the wire's). The
-small rises in GATE.S.1, LIG.S.4-5, M1.S.2, V2.M3.AUX.2 and M4.S.4 come
-from the new placement, which puts other cells and wires in the same
-windows; the grid did not change below M5 outside the stacked vias.
+other rules change little and both ways between draws (default, seed 1,
+seed 2: GATE.S.1 +11, -11 and 0; LIG.S.4-5 +15, -5 and -28; M1.S.2 +15, -2
+and -42; V2.M3.AUX.2 +32, 0 and -2; M4.S.4 +4, +2 and +2). These come from
+the new placement, which puts other cells and wires in the same windows;
+the grid did not change below M5 outside the stacked vias.
