@@ -417,6 +417,10 @@ two levels add up to 1.75% on each rail.
 With the M8 of release 1.4 the routed top reads 1.47% on VDD, at the middle
 line of ``u_slice1``, and 1.62% on VSS, at ``u_inflight3`` (top_grid_check_a),
 and the slice 0.54% and 0.47% fed at the new stacked vias (slice_ir_a).
+Fed along every M9 strap it reads 0.86% and 0.91%, at the slices' middle
+lines (top_straps_3), so the local drop is 6.0 and 6.4 mV, 0.4 mV over its
+6 mV share on VSS, and the spreading drop 4.3 and 4.9 mV. The whole drop
+stays 3.7 and 2.7 mV below the 14 mV.
 
 M8 spacing
 ~~~~~~~~~~

@@ -362,6 +362,11 @@ of its typical view plus 3 mW.
      - 0.44%
      - stacked vias
      - slice_ir_2
+   * - top, every M9 strap fed
+     - 0.86%
+     - 0.91%
+     - straps
+     - top_straps_3
    * - top in release 1.3, every M9 strap fed
      - 0.90%
      - 0.81%

@@ -360,6 +360,13 @@ global route and the power, IR and grid checks on the routed one:
    VDD    1.474%  10.32  slice              324.29   144.72  u_slice1
    VSS    1.615%  11.31  in-flight macro    211.11    54.96  u_inflight3.u_macro
 
+top_straps_3 (``make ir-straps-top``) fed every M9 strap of top_grid_a over
+its whole length, which leaves only the local drop: 0.856% on VDD and
+0.910% on VSS, both at the slices' middle lines (0.90% and 0.81% in
+release 1.3, at the spine's clock buffers). The local drop is then 6.0 and
+6.4 mV, 0.4 mV over the 6 mV that Top floorplan, section Power grid,
+allows it on VSS, and the spreading drop 4.3 and 4.9 mV, within its 5 mV.
+
 slice_ir_a judged the frozen slice's power and IR with the feed table
 written from top_grid_a (1,638 stacked vias a rail, 2,457 before): VDD
 0.54%, VSS 0.47%, against 0.52% and 0.44% on the 1.3 grid. The two levels
