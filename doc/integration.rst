@@ -344,7 +344,7 @@ of its typical view plus 3 mW.
      - slice_ir_a
    * - both levels added
      - 2.01%
-     - 2.09%
+     - 2.08%
      -
      - make targets
    * - ECO slice

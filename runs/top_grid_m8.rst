@@ -370,7 +370,8 @@ allows it on VSS, and the spreading drop 4.3 and 4.9 mV, within its 5 mV.
 slice_ir_a judged the frozen slice's power and IR with the feed table
 written from top_grid_a (1,638 stacked vias a rail, 2,457 before): VDD
 0.54%, VSS 0.47%, against 0.52% and 0.44% on the 1.3 grid. The two levels
-add up to 2.01% on VDD and 2.09% on VSS, within the 3%.
+add up to 2.01% on VDD and 2.08% on VSS, within the 3% (``make targets``
+in release_1_4: 2.010% and 2.082%).
 
 Sign-off
 --------
