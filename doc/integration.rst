@@ -347,11 +347,21 @@ of its typical view plus 3 mW.
      - 2.08%
      -
      - make targets
+   * - top after the ECO
+     - 1.48%
+     - 1.62%
+     - bumps
+     - release_1_4
    * - ECO slice
      - 0.54%
      - 0.47%
      - stacked vias
      - slice_eco_ir_a
+   * - both levels added after the ECO
+     - 2.02%
+     - 2.09%
+     -
+     - release_1_4 (make targets-eco)
    * - top in release 1.3, at the bumps
      - 1.22%
      - 1.31%

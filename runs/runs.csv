@@ -164,3 +164,4 @@ drc_1_3_s2,wqs_top,"drc of release 1.3's top in a third draw (--seed 2): 123,504
 drc_a_s1,wqs_top,"drc of top_grid_a in a second draw (--seed 1): 107,210 stock markers, 0 M8.S.8",-,-,-,-,0 judged,-,top_grid_m8.rst
 drc_a_s2,wqs_top,"drc of top_grid_a in a third draw (--seed 2): 106,463 stock markers, 0 M8.S.8",-,-,-,-,0 judged,-,top_grid_m8.rst
 top_straps_3,wqs_top,"make ir-straps-top on top_grid_a: every M9 strap fed, local drop VDD 0.856%, VSS 0.910% at the slices' middle lines",-,-,-,-,-,-,top_grid_m8.rst
+release_1_4,all,"make signoff with --release from a clean checkout of 2cbaf9c (all four SIGNOFF PASS, own checks pass, 15 of 15 targets before and after the ECO, M8.S.8 0; frozen and ECO slices unchanged; untouched nets 3.17% open), then make handoff handoff-eco",+42.9 (top),0,+9.4 (top),0,0 router,"5,813.4 um2 (top)",release_1_4.rst
