@@ -125,9 +125,11 @@ Hand-off
 
 ``make handoff`` ran in the same checkout from 12:11 to 12:21, while the
 run was at its ECO levels, after both frozen levels had passed; it reads
-only the frozen levels' finished files. ``make handoff handoff-eco`` ran
-after the run ended and exited 0; each of the four hand-off folders passed
-its check, and the check caught the fast view put in the slow view's place.
+only the frozen levels' finished files, and checked both frozen folders.
+``make handoff handoff-eco`` ran after the run ended and exited 0; it found
+the frozen folders up to date and built and checked the two ECO folders.
+Each of the four hand-off folders passed its check, and the check caught
+the fast view put in the slow view's place in each.
 
 What is open
 ------------
