@@ -491,7 +491,7 @@ findings. None of them changed the grid, and the documents were corrected.
      - The release 1.0 drop was given as 3.05% and 3.11% in the
        specification and as 3.13% and 3.19% in the floorplan.
      - low
-     - The first is the sign-off run, the second our estimate of it, and the
+     - The first is the sign-off run, the second the estimate of it, and the
        floorplan now says so.
      - top_ir_bumps_50, grid_1
    * - PG7
