@@ -337,7 +337,10 @@ here. The frozen design is unchanged.
        Otherwise there is no check, as before the change. The interface allows a
        mode write only on a drained flow, every item dequeued from it released
        OK, and states that the ATOMIC to ATOMIC case with stale items is outside
-       the rules and has an undefined outcome.
+       the rules and has an undefined outcome. Stale items of another mode
+       still advance the count as their mode at dequeue says, so a mode write
+       on a flow that was not drained can still leave the new items' releases
+       dropped for good.
      - ECO bench run late_change (the PARALLEL case answered OK with its tag
        freed, stale ORDERED to ATOMIC and ATOMIC to ORDERED items passing),
        pipeline model in its late-change variant

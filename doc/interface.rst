@@ -94,7 +94,7 @@ FULL       2       ENQ found no free descriptor slot in the slice
 LOCKED     3       DEQ found an ATOMIC flow owned by another core, or GDEQ could pick no queue while an owned ATOMIC flow of the group holds work
 RETRY      4       no free tag in the slice, or a release of this tag is still in flight
 BAD_TAG    5       REL of a tag that is not held, or held by another core
-BAD_OP     6       undefined opcode, CFG from a port other than 0, or CFG with mode 3
+BAD_OP     6       undefined opcode, CFG from a port other than 0, or a CFG that sets mode 3
 (free)     7       never sent; kept for the release-order check of the late change
 =========  ======  ==================================================================
 
@@ -112,6 +112,7 @@ Bits          Field     Use
 [95:32]       data      ENQ descriptor, or CFG word
 ============  ========  ==============================================================
 
+A field that the opcode does not use is ignored.
 A request is routed by ``queue[9:8]``, except REL, which is routed by
 ``tag[8:7]`` and ignores ``queue``. The global core number is ``8p + core``
 for port ``p``.
@@ -123,7 +124,7 @@ Bits     Field         Use
 =======  ============  ========================================================
 [3:0]    group         GDEQ group of the queue
 [7:4]    weight        weighted round-robin weight, 0 to 15
-[9:8]    mode          0 PARALLEL, 1 ORDERED, 2 ATOMIC, 3 refused with BAD_OP
+[9:8]    mode          0 PARALLEL, 1 ORDERED, 2 ATOMIC, 3 refused with BAD_OP when set_mode is 1
 [16]     set_group     write group and weight
 [17]     set_mode      write mode, and clear the owner and both counts
 =======  ============  ========================================================
@@ -159,7 +160,7 @@ software-visible registers.
 Register     Bits   Reset     Note
 ===========  =====  ========  ===================================================================
 group        4      0
-weight       4      1         queues at or above ``WEIGHTED_QUEUES`` within the slice have a fixed weight of 1, and a weight write to them is ignored
+weight       4      1         queues at or above ``WEIGHTED_QUEUES`` within the slice have a fixed weight of 1, and a weight write to them is ignored and loads their credit with 1
 mode         2      0         PARALLEL
 ===========  =====  ========  ===================================================================
 
@@ -217,7 +218,7 @@ restarts the search at the last pick, so the queue picked last before a
 reload can be picked again right after it. No eligible queue waits behind a
 queue that cannot be served. A queue of
 weight 0 is never picked by GDEQ but can still be popped by DEQ. A weight
-write also loads the queue's credit with the new weight. At reset every
+write also loads the queue's credit with the queue's weight. At reset every
 credit is 1.
 
 Slice link request
@@ -253,9 +254,9 @@ Bits         Field    Use
 [8:6]        core     from the request
 [15:9]       tag      from the request
 [18:16]      opcode   from the request
-[26:19]      queue    DEQ and GDEQ: the queue popped; else the request's queue
-[34:27]      seq      DEQ and GDEQ with OK: issue stamp; REL: the released sequence number
-[36:35]      mode     DEQ and GDEQ with OK: the flow's mode
+[26:19]      queue    DEQ and GDEQ: the queue popped, free when a GDEQ pops nothing; else the request's queue
+[34:27]      seq      DEQ and GDEQ with OK: issue stamp; REL: the sequence number of its in-flight entry; else free
+[36:35]      mode     DEQ and GDEQ with OK: the flow's mode; else free
 [100:37]     data     response data as in the client response
 ===========  =======  ==============================================================
 
@@ -312,8 +313,10 @@ Reset
 top registers it twice and each slice once more. During reset and the
 slices' 128-cycle initialization the top returns no credits, and a request
 presented then is ignored. A mesh stop is reset by the same ``rst_n``, so
-both ends restart with no credits. The fabric feedthrough registers are not
-reset and keep passing beats through a reset of this block.
+both ends restart with no credits. The first request credit of every port
+is at the pins 133 cycles after the first cycle in which ``rst_n`` is high.
+The fabric feedthrough registers are not reset and keep passing beats
+through a reset of this block.
 
 Where requests meet
 -------------------
@@ -332,7 +335,7 @@ one queue, DEQ and GDEQ                as two DEQs, in X1 order
 the last free descriptor slot          the ENQ first in X1 order gets it, later ENQs get FULL until a DEQ in the same slice frees one
 a slot freed by a DEQ                  an ENQ one cycle behind the DEQ can take it
 the last free tag of a slice           the DEQ or GDEQ first in X1 order reserves it, later ones get RETRY at once
-a tag released and dequeued            a tag is free again the cycle after its REL is answered OK at R1; a DEQ taken in that cycle or later may reuse it
+a tag released and dequeued            a tag is free again from the cycle in which its REL's OK response is at the output pins, so an uncontended DEQ at the input pins from the cycle before that on can reuse it
 one tag, two RELs                      the first is sent to the slice; the second, while the first is in flight, gets RETRY; after an OK, BAD_TAG
 an ATOMIC flow, two cores              the first DEQ in X1 order takes ownership, the other gets LOCKED until the owner's last item is released
 an ORDERED flow                        sequence stamps follow X1 order of the dequeues; releases may come in any order and each advances the release count by one

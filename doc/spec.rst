@@ -507,8 +507,9 @@ Sizes and margins
      - It holds every counted response, so a slice never waits.
    * - request credits
      - 4 per port
-     - A credit comes back 3 cycles after use (P0, X1 and the credit
-       register), so one port can send a request every cycle.
+     - A credit comes back 2 cycles after use (P0, and the credit
+       register, loaded as X1 takes the request), so one port can send a
+       request every cycle.
    * - response credits
      - up to 15
      - The count of each port is 4 bits. A port has at most 8 responses

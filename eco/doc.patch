@@ -4,13 +4,13 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 @@ -95,7 +95,7 @@
  RETRY      4       no free tag in the slice, or a release of this tag is still in flight
  BAD_TAG    5       REL of a tag that is not held, or held by another core
- BAD_OP     6       undefined opcode, CFG from a port other than 0, or CFG with mode 3
+ BAD_OP     6       undefined opcode, CFG from a port other than 0, or a CFG that sets mode 3
 -(free)     7       never sent; kept for the release-order check of the late change
 +BAD_SEQ    7       REL out of order, whose sequence number is not the flow's release count
  =========  ======  ==================================================================
  
  Client request
-@@ -141,13 +141,16 @@
+@@ -142,13 +142,16 @@
  [5:3]    core       core of the request
  [14:6]   tag        DEQ and GDEQ with OK: the tag of the item; REL: the request's tag; else 0
  [15]     (zero)
@@ -30,7 +30,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Configuration registers
  -----------------------
-@@ -186,12 +189,34 @@
+@@ -187,12 +190,37 @@
    slice.
  - REL: BAD_TAG from the top when the tag is not held, RETRY from the top
    when a release of the tag is in flight, BAD_TAG from the slice when the
@@ -51,7 +51,10 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +  release out of order is dropped: the release count, the owner and the
 +  held state of the flow stay as they are, and the tag stays held. Items
 +  dequeued under another mode than the flow's present one are not checked,
-+  and they advance the count as the mode at dequeue says.
++  and they advance the count as the mode at dequeue says. This is the
++  outcome of a mode write on a flow that was not drained, which the CFG
++  rule below forbids, and it can leave the releases of the flow's new items
++  dropped for good.
  - CFG: BAD_OP from the top when it comes from a port other than 0, BAD_OP
 -  from the slice when it sets mode 3 (nothing is written), else OK.
 +  from the slice when it sets mode 3 (nothing is written), else OK. A mode
@@ -70,10 +73,10 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Group pick
  ----------
-@@ -333,9 +358,9 @@
+@@ -336,9 +364,9 @@
  a slot freed by a DEQ                  an ENQ one cycle behind the DEQ can take it
  the last free tag of a slice           the DEQ or GDEQ first in X1 order reserves it, later ones get RETRY at once
- a tag released and dequeued            a tag is free again the cycle after its REL is answered OK at R1; a DEQ taken in that cycle or later may reuse it
+ a tag released and dequeued            a tag is free again from the cycle in which its REL's OK response is at the output pins, so an uncontended DEQ at the input pins from the cycle before that on can reuse it
 -one tag, two RELs                      the first is sent to the slice; the second, while the first is in flight, gets RETRY; after an OK, BAD_TAG
 +one tag, two RELs                      the first is sent to the slice; the second, while the first is in flight, gets RETRY; after an OK, BAD_TAG; after a BAD_SEQ the tag stays held, and the second is checked again
  an ATOMIC flow, two cores              the first DEQ in X1 order takes ownership, the other gets LOCKED until the owner's last item is released
@@ -85,7 +88,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -743,17 +743,33 @@
+@@ -823,17 +823,35 @@
  
  After sign-off the flow unit must drop a release whose sequence number
  differs from the release count of its flow, and flag it in the response
@@ -103,9 +106,11 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
 +  release count in S1, the same value that the count update uses, so a
 +  release right behind a dropped one sees the unchanged count.
 +- The check applies when the item's mode at dequeue is ORDERED or ATOMIC
-+  and equals the flow's present mode. An item dequeued under another mode
-+  is released as before the change, so a mode write between dequeue and
-+  release never leaves a release that can only be dropped.
++  and equals the flow's present mode. Items dequeued under another mode
++  exist only after a mode write on a flow that was not drained, which the
++  interface forbids. They are released without the check and advance the
++  count as their mode at dequeue says, which can leave the new items'
++  releases dropped for good.
 +- A dropped release gates the count and owner writes, so the flow word and
 +  the held bit that the group pick reads stay as they were. It is answered
 +  BAD_SEQ (status 7), which fits the 3-bit status, and the response carries
