@@ -15,10 +15,11 @@ set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # TEST MODE
-# Scan enable is tied by mode: low in functional mode, high in shift, where only the chains are timed.
-# The layout flow leaves it free, so that repair sees the chains and the functional paths at once.
-if {$sdc_mode ne "flow"} {
-    set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Scan enable is held low in functional mode only. Shift leaves it free, so that it times the chains, the
+# functional paths at the shift period and scan_en itself, which switches between shift and capture. The
+# layout flow leaves it free too, so that repair sees the chains and the functional paths at once.
+if {$sdc_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # DERATES

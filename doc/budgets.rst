@@ -210,8 +210,9 @@ spine, and the placed contexts used up to 616.8 ps in and 673.1 ps out (run
 flat_timing_1). ``scan_in*`` and ``scan_out*`` get 750 ps. Inside, the
 first and last flops of a chain stand next to the slice's pins.
 
-``scan_en`` keeps the 500 ps of the links. It is held in both sign-off
-modes, but the layout flow times it at the functional period, and at 750 ps
+``scan_en`` keeps the 500 ps of the links. It is held low in functional
+mode and timed in shift mode against 1,000 ps like every slice port there.
+The layout flow times it at the functional period, and at 750 ps
 its tree to every flop was built in SLVT (19.6% of the routed cells, against
 3.3% at 500 ps).
 
@@ -369,7 +370,8 @@ the slice's budgets.
      - 1,000
      - 672.2
 
-``scan_en`` is held in both sign-off modes, so it has no path to measure.
+``scan_en`` has no path in functional mode. Its use in shift mode is
+measured with the other groups, and the integration notes give it.
 
 Every group closes in all four instances and in both modes (run
 flat_timing_2). The first flat run, with budgets of 580 ps on the fabric

@@ -73,8 +73,9 @@ be sourced.
 Before the manifest is written, the target checks that each Liberty file
 carries the kit's operating point for its corner (SS 0.63 V and 100 C, TT
 0.70 V and 25 C, FF 0.77 V and 0 C), that the three SPEF files are one
-extraction, that each SDC has the mode's clock period and ``scan_en`` value
-and a reference register on every port delay, and, for the top, that its
+extraction, that each SDC has the mode's clock period and a reference
+register on every port delay, that the functional SDC holds ``scan_en`` low
+and that the shift SDC leaves it free, and, for the top, that its
 abstract has the die's size and exactly the netlist's ports. It then runs
 the same check on a copy whose slow model is the fast one, which must fail.
 The top's sign-off already checks the slice's abstract and timing views
@@ -414,9 +415,9 @@ and take the outputs with the same margin.
 
 Each slice has budgets of its own, derived in Slice outline and budgets,
 section "Port budgets". Measured at SS in the four placed contexts, every
-group closes in both modes (run flat_timing_9, release 1.2's top). The hand-off file
-``wqs_slice_budgets.csv`` gives each group's budgets and worst use in both
-modes, and ``_func.csv`` and ``_shift.csv`` give one mode each.
+group closes in both modes (run flat_timing_11, release 1.4's layouts). The
+hand-off file ``wqs_slice_budgets.csv`` gives each group's budgets and worst
+use in both modes, and ``_func.csv`` and ``_shift.csv`` give one mode each.
 
 .. list-table::
    :header-rows: 1
@@ -431,52 +432,62 @@ modes, and ``_func.csv`` and ``_shift.csv`` give one mode each.
    * - ``link_req_*``
      - input
      - 500
-     - 183.9 (``u_slice2``)
+     - 194.9 (``u_slice2``)
      - 1,000
-     - 183.9
+     - 194.9
    * - ``link_rsp_*``, ``link_ready``
      - output
      - 500
-     - 295.9 (``u_slice2``)
+     - 295.0 (``u_slice2``)
      - 1,000
-     - 295.9
+     - 295.0
    * - ``rst_n``
      - input
      - 500
-     - 90.4 (``u_slice3``)
+     - 114.2 (``u_slice1``)
      - 1,000
-     - 90.4
+     - 114.2
    * - ``fabric_n_*``, ``fabric_s_credit``
      - input
      - 620
-     - 601.6 (``u_slice1``)
+     - 583.6 (``u_slice0``)
      - 1,000
-     - 546.6
+     - 528.6
    * - ``fabric_s_*``, ``fabric_n_credit``
      - output
      - 620
-     - 598.7 (``u_slice2``)
+     - 603.0 (``u_slice2``)
      - 1,000
-     - 543.7
+     - 548.0
    * - ``scan_in*``
      - input
      - 750
-     - 620.8 (``u_slice0``)
+     - 626.1 (``u_slice0``)
      - 1,000
-     - 620.8
+     - 626.1
    * - ``scan_out*``
      - output
      - 750
-     - 707.1 (``u_slice1``)
+     - 710.0 (``u_slice1``)
      - 1,000
-     - 707.1
+     - 710.0
+   * - ``scan_en``
+     - input
+     - 500
+     - no path, held low
+     - 1,000
+     - 586.4 (``u_slice1``)
 
-The fabric groups have the least margin in functional mode, 18.4 ps on the
-inputs and 21.3 ps on the outputs. They move with any offset between the
+The fabric groups have the least margin in functional mode, 36.4 ps on the
+inputs and 17.0 ps on the outputs. They move with any offset between the
 mean clock of the slices and that of the top, so a top whose tree is built
 again must be balanced again as described under Clock.
 
-``scan_en`` is held in both modes and has no path to measure.
+``scan_en`` is held low in functional mode and timed in shift mode, from the
+top's port through its buffers to every scan flop and clock gate of the
+slices. It reaches the slices' pins up to 586.4 ps after the top's mean
+clock arrival, against its 1,000 ps, and its hold at FF is +17.7 ps at
+worst across both levels (flat_timing_11).
 
 Late change
 -----------

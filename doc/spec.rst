@@ -803,7 +803,11 @@ The design has full scan with synchronous reset. Flops are swapped to scan
 flops after the floorplan and stitched by location after global placement,
 in 4 chains per slice and 4 at the top (about 1,250 and 2,350 flops a
 chain). The test enable of every clock gate is tied to ``scan_en``, so gated
-registers shift. The modes are ``func`` and ``shift``.
+registers shift. The modes are ``func`` and ``shift``. Functional mode holds
+``scan_en`` low. Shift mode leaves it free, so that it times the paths from
+``scan_en`` to the scan flops and clock gates as well as the chains, at
+10 ns for setup and at FF for hold, since every pattern depends on the
+enable switching between shift and capture in time.
 
 Threshold voltages
 ------------------

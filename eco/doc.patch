@@ -88,7 +88,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -823,17 +823,35 @@
+@@ -827,17 +827,35 @@
  
  After sign-off the flow unit must drop a release whose sequence number
  differs from the release count of its flow, and flag it in the response

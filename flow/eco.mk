@@ -71,7 +71,8 @@ $(ECO_PATCH): $(ECO_DIR)/stamps/cones
 ECO_DENSITY = 0.7
 ECO_PADDING = 2
 ECO_ROUTED_MARGIN = 15
-ECO_SETTINGS = ECO_DENSITY=$(ECO_DENSITY) ECO_PADDING=$(ECO_PADDING) ECO_ROUTED_MARGIN=$(ECO_ROUTED_MARGIN)
+# The stage times the slice in the layout flow's mode, as its route stage did, so that repair sees scan_en.
+ECO_SETTINGS = ECO_DENSITY=$(ECO_DENSITY) ECO_PADDING=$(ECO_PADDING) ECO_ROUTED_MARGIN=$(ECO_ROUTED_MARGIN) SIGNOFF_MODE=flow
 
 $(ECO_DIR)/stamps/final: $(ECO_PATCH) $(SLICE_DIR)/6_final.odb FORCE
 	$(call stamp,$(ECO_PATCH) $(SLICE_DIR)/6_final.odb $(SLICE_SDC) flow/eco/eco.tcl flow/kit.tcl tools/tools.mk,$(ECO_SETTINGS))

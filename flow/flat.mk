@@ -1,6 +1,6 @@
 # FLAT TIMING
 # The top and its four slices are timed flat, one session for each mode and corner, beside each level alone.
-# A session stops when an input is missing or its parasitics are incomplete. Slack alone never fails it.
+# A session stops when an input is missing or its parasitics are incomplete.
 .PHONY: flat-timing
 
 FLAT_DIR ?= $(BUILD)/flat
@@ -54,6 +54,8 @@ $(FLAT_DIR)/summary.txt: $(FLAT_FIGURES)
 	  $(call flat_table,annotation,level mode corner unannotated loaded partial); \
 	  echo; echo "SLACK (ps)"; \
 	  $(call flat_table,slack,level mode corner setup tns fails hold tns fails); \
+	  echo; echo "SCAN ENABLE, WORST SLACK (ps)"; \
+	  $(call flat_table,enable,level mode corner setup hold); \
 	  echo; echo "WORST SLACK AT THE REGISTERS OF EACH PART (ps)"; \
 	  $(call flat_table,part,level mode corner part setup hold); \
 	  echo; echo "WORST PATHS (ps)"; \
@@ -83,12 +85,47 @@ $(FLAT_BUDGETS): $(FLAT_DIR)/sessions/flat_func_slow.tsv $(FLAT_DIR)/sessions/fl
 	test $$(wc -l < $@.new) -eq 10
 	mv $@.new $@
 
-# Slack alone never fails a session, but the target fails when a slice budget is open in any placed context.
+# The sessions record, and the target judges: negative setup or hold slack in any session, a port register
+# over its bar, an open slice budget or scan_en untimed in shift mode fails it, unless its key is listed in
+# signoff/pending.
+FLAT_JUDGE = $(PYTHON) flow/flat/judge.py --pending signoff/pending
+
 flat-timing: $(FLAT_DIR)/summary.txt $(FLAT_BUDGETS)
 	@cat $(FLAT_DIR)/summary.txt
-	@grep -q 'SLICE BUDGETS' $(FLAT_DIR)/summary.txt || { echo "flat timing: no budget table"; exit 1; }
-	@if grep -E '[[:space:]]open$$' $(FLAT_DIR)/summary.txt; then echo "flat timing: a slice budget is open"; exit 1; fi
-	@echo "flat timing: every slice budget is closed in all four instances"
+	$(FLAT_JUDGE) --sessions $(FLAT_DIR)/sessions $(FLAT_SESSIONS)
+
+# BAD INPUTS
+# Each case copies the sessions, spoils one row of one session by a sed script and must fail with the message
+# that names the fault.
+FLAT_BAD = $(FLAT_DIR)/bad
+FLAT_SPOIL_hold = s/^(slack\tflat\tfunc\tfast(\t[^\t]*){3})(\t[^\t]*){3}$$/\1\t-1.0\t-1.0\t1/
+FLAT_SPOIL_setup = s/^(slack\tflat\tshift\tslow)(\t[^\t]*){3}/\1\t-0.5\t-0.5\t1/
+FLAT_SPOIL_skew = 0,/^(skew\tflat\tfunc\tslow\tu_slice1(\t[^\t]*){6})(\t[^\t]*){3}$$/s//\1\t60.0\t55.6\tover/
+FLAT_SPOIL_budget = 0,/^(budget\tfunc\tslow\tu_slice0\tfabric\tinput)\t[^\t]*\t([^\t]*)\t[^\t]*$$/s//\1\t+621.0\t\2\topen/
+FLAT_SPOIL_enable = s/^(enable\tflat\tshift\tfast)\t[^\t]*\t[^\t]*$$/\1\t+8000.0\t-/
+FLAT_SPOIL_unparsed = $$ a extra\trow
+FLAT_SPOIL_missing = /^slack/d
+
+# $(call flat_fails,CASE,SESSION,MESSAGE)
+define flat_fails
+	rm -rf $(FLAT_BAD)/$(1) && mkdir -p $(FLAT_BAD)/$(1) && cp $(FLAT_FIGURES) $(FLAT_BAD)/$(1)/
+	sed -i -E '$(FLAT_SPOIL_$(1))' $(FLAT_BAD)/$(1)/$(2).tsv
+	! cmp -s $(FLAT_DIR)/sessions/$(2).tsv $(FLAT_BAD)/$(1)/$(2).tsv
+	! $(FLAT_JUDGE) --sessions $(FLAT_BAD)/$(1) $(FLAT_SESSIONS) > $(FLAT_BAD)/$(1).log 2>&1
+	grep -F '$(3)' $(FLAT_BAD)/$(1).log || { cat $(FLAT_BAD)/$(1).log; echo "flat timing: no '$(3)' in case $(1)"; exit 1; }
+
+endef
+
+.PHONY: flat-timing-check-fails
+flat-timing-check-fails: $(FLAT_FIGURES)
+	$(call flat_fails,hold,flat_func_fast,flat_hold misses its target in flat_func_fast)
+	$(call flat_fails,setup,flat_shift_slow,flat_setup misses its target in flat_shift_slow)
+	$(call flat_fails,skew,flat_func_slow,port_skew misses its target in flat_func_slow (u_slice1: 60.0 ps against 55.6 ps))
+	$(call flat_fails,budget,flat_func_slow,slice_budgets misses its target in flat_func_slow (u_slice0 fabric input: 621.0 ps against 620 ps))
+	$(call flat_fails,enable,flat_shift_fast,session flat_shift_fast scan_en hold)
+	$(call flat_fails,unparsed,flat_func_slow,flat_func_slow.tsv:)
+	$(call flat_fails,missing,top_func_fast,session top_func_fast: 0 slack rows)
+	@echo "flat timing: every bad input was caught"
 
 # After the ECO the same sessions run on the ECO slice in the frozen top, into a folder of their own.
 .PHONY: flat-timing-eco

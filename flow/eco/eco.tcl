@@ -5,7 +5,7 @@ set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLER
 file mkdir $build/reports
 
 # DESIGN
-# The frozen routed slice, with the corners and constraints of its route stage.
+# The frozen routed slice, with the corners, constraints and mode of its route stage.
 define_corners slow fast
 read_db $::env(FROZEN_DB)
 foreach lib $kit_lib_files {
@@ -368,9 +368,11 @@ proc write_lists {} {
 # Every untouched net, clocks included, is routed first and gives way last, so that a conflict moves the
 # touched net where it can. Without this, 2,083 untouched nets moved instead of 1,017.
 set untouched {}
+set frozen_length [dict create]
 foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $touched_nets [$net getName]] && [$net getWire] ne "NULL"} {
         lappend untouched [$net getName]
+        dict set frozen_length [$net getName] [[$net getWire] getLength]
     }
 }
 proc route_touched {report} {
@@ -430,6 +432,24 @@ foreach line [split [read $channel] "\n"] {
     }
 }
 close $channel
+
+# An untouched net on a path that misses setup, whose wire the router lengthened, loses that wire and is
+# routed again from its guide, because a held net leaves the repair nothing to change. The address of the
+# descriptor banks (net564) once came back from the first route with 383 um of wire and 200 vias, 450 ps,
+# against 213 um and 180 ps. Such a net keeps its pins, so it still counts as an untouched net whose wire
+# changed.
+foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [lrange [get_property $end points] 1 end] {
+        set net [$block findNet [get_full_name [get_nets -of_objects [get_property $point pin]]]]
+        if {$net eq "NULL" || ![dict exists $frozen_length [$net getName]] || [$net getWire] eq "NULL"} continue
+        set length [[$net getWire] getLength]
+        if {$length > [dict get $frozen_length [$net getName]]} {
+            puts [format "eco: %s routed again, %.1f um against %.1f frozen" [$net getName] \
+                [expr {$length / 1000.0}] [expr {[dict get $frozen_length [$net getName]] / 1000.0}]]
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup_margin $::env(ECO_ROUTED_MARGIN) -hold_margin 2

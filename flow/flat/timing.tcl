@@ -205,9 +205,18 @@ foreach line $slice_lines {
     }
 }
 
-# Scan enable is held by case analysis at the top's port, and must arrive constant at every slice.
-if {$level eq "flat" && [llength [find_timing_paths -through [get_pins u_slice*/scan_en] -group_path_count 1]]} {
-    error "timing: scan_en is not constant at the slices' pins in $mode mode"
+# Scan enable is held low at the top's port in functional mode and must arrive constant at every slice. In
+# shift mode it is timed, and each slice's pin must see it.
+if {$level eq "flat"} {
+    foreach instance $slices {
+        set timed [llength [find_timing_paths -through [get_pins $instance/scan_en] -group_path_count 1]]
+        if {$mode eq "func" && $timed} {
+            error "timing: scan_en is not constant at $instance in func mode"
+        }
+        if {$mode eq "shift" && !$timed} {
+            error "timing: scan_en is not timed through $instance in shift mode"
+        }
+    }
 }
 
 # SLACK
@@ -225,6 +234,14 @@ foreach side {max min} {
 record slack $level $mode $corner \
     [ps [worst_slack -max]] [format %.1f [total_negative_slack -max]] [lindex $fails 0] \
     [ps [worst_slack -min]] [format %.1f [total_negative_slack -min]] [lindex $fails 1]
+
+# Worst slack of the paths from scan_en, which only shift mode times.
+set enable {}
+foreach side {max min} {
+    set ends [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    lappend enable [ps [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : ""}]]
+}
+record enable $level $mode $corner {*}$enable
 
 # Worst slack at the registers and memories of each part, the top's own and each slice's.
 set worst_part {}

@@ -6,7 +6,8 @@ import sys
 
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 PERIODS = {"func": 1111.0, "shift": 10000.0}
-CASES = {"func": "0", "shift": "1"}
+# Functional mode holds scan_en low, and shift leaves it free so that it is timed.
+CASES = {"func": "0", "shift": None}
 
 
 def read(path):
@@ -101,7 +102,10 @@ def main():
         clock = [line for line in lines if line.startswith("create_clock")]
         if len(clock) != 1 or f"-period {PERIODS[mode]:.4f}" not in clock[0]:
             faults.append(f"{name} does not make clk with a period of {PERIODS[mode]:.0f} ps")
-        if f"set_case_analysis {CASES[mode]} [get_ports {{scan_en}}]" not in lines:
+        held = [line for line in lines if line.startswith("set_case_analysis") and "scan_en" in line]
+        if CASES[mode] is None and held:
+            faults.append(f"{name} holds scan_en, which this mode times")
+        if CASES[mode] is not None and held != [f"set_case_analysis {CASES[mode]} [get_ports {{scan_en}}]"]:
             faults.append(f"{name} does not hold scan_en at {CASES[mode]}")
         delays = [line for line in lines if line.startswith(("set_input_delay", "set_output_delay"))]
         if not delays or any("-reference_pin" not in line for line in delays):

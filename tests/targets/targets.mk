@@ -58,6 +58,14 @@ targets-check-fails:
 
 	$(call targets_fails,ir_sum,$(TARGETS_HIGH_DROP),ir_sum_vdd misses its target)
 
+	awk '/^ *BUFx[0-9a-z]*_ASAP7_75t_[A-Z]+ [A-Za-z_]/ && renamed < 20 { sub(/_ASAP7_75t_[A-Z]+ /, "&hold_spoiled"); renamed++ } { print }' \
+	  $(TOP_DIR)/6_final.v > $(TARGETS_BAD)/hold.v
+	test $$(diff $(TOP_DIR)/6_final.v $(TARGETS_BAD)/hold.v | grep -c '^> .*hold_spoiled') -eq 20
+	$(call targets_fails,hold_buffers,--top-netlist $(TARGETS_BAD)/hold.v,hold_buffers_top misses its target)
+
+	grep -v '^vt_top_release ' signoff/pending > $(TARGETS_BAD)/pending_unlisted || true
+	$(call targets_fails,unlisted_miss,--pending $(TARGETS_BAD)/pending_unlisted,vt_top_release misses its target)
+
 	$(PYTHON) tests/targets/spoil_markers.py $(TARGETS_TOP_SIGNOFF)/report.json $(TARGETS_BAD)/m8_report.json \
 	  $(TARGETS_BAD)/m8_markers.txt
 	$(call targets_fails,m8_spacing,--top-report $(TARGETS_BAD)/m8_report.json,m8_spacing_top misses its target)

@@ -15,6 +15,9 @@ ASPECT_LOW = 1.8
 ASPECT_HIGH = 2.2
 CHANNEL_MAX_UM = 12.0
 SLVT_MAX = 0.35
+# The top may not use more SLVT than in release 1.1, nor more hold buffers than its limit.
+TOP_SLVT_RELEASE_MAX = 0.058
+TOP_HOLD_BUFFERS_MAX = 1000
 IR_DROP_MAX_PCT = 3.0
 OPS_PER_CYCLE_MIN = 4.0
 HOT_QUEUE_OPS_PER_CYCLE_MIN = 1.0
@@ -363,8 +366,22 @@ def vt_rows(options):
     yield vt_row("vt_mix_slice", "wqs_slice", slice_counts, "")
     top_counts = vt_counts(options, options.top_netlist, "wqs_top")
     yield vt_row("vt_mix_top", "wqs_top", top_counts, "")
+    share = top_counts["SL"] / sum(top_counts.values())
+    yield Row("vt_top_release", "wqs_top", f"{100 * share:.1f}%", f"{100 * TOP_SLVT_RELEASE_MAX:.1f}% (release 1.1)",
+              share <= TOP_SLVT_RELEASE_MAX, "SLVT share of the top's routed cells")
     design = {vt: top_counts[vt] + SLICES * slice_counts[vt] for vt in top_counts}
     yield vt_row("vt_mix_design", "design", design, f" in the top and {SLICES} slices")
+
+
+# HOLD BUFFERS
+# Repair names every hold buffer that it inserts hold*.
+def hold_rows(options):
+    module, instances = read_netlist(options.top_netlist)
+    if module != "wqs_top":
+        raise InputError(f"{options.top_netlist} holds {module}, not wqs_top")
+    count = sum(name.startswith("hold") for name, _ in instances)
+    yield Row("hold_buffers_top", "wqs_top", f"{count:,}", f"{TOP_HOLD_BUFFERS_MAX:,} at most",
+              count <= TOP_HOLD_BUFFERS_MAX, "instances named hold* in the top's routed netlist")
 
 
 # IR DROP
@@ -509,6 +526,7 @@ GROUPS = {
     "die_aspect": die_rows,
     "channels": channel_rows,
     "vt_mix": vt_rows,
+    "hold_buffers": hold_rows,
     "ir_drop": ir_rows,
     "m8_spacing": m8_rows,
     "bench": bench_rows,
