@@ -66,8 +66,8 @@ $(ECO_PATCH): $(ECO_DIR)/stamps/cones
 # The ECO starts from the frozen slice's routed database and writes its own final database, DEF and netlist.
 # The new cells are spread to a local density of 0.7 with two free sites on each side. Placed at the mean of
 # their neighbours alone, they crowded the flow unit, and global routing ended with an overflow of 22,596 (143
-# once spread). The routed layout is repaired to 15 ps of setup slack. The stage's own extraction reads setup
-# about 15 ps lower than the slice's extraction step (-18.4 against -3.9 ps on the same layout).
+# once spread). The routed layout is repaired with a setup margin of 15 ps as the stage's own extraction reads
+# it, which is about 12 ps lower than sign-off's (+9.6 against +21.9 ps on the same layout).
 ECO_DENSITY = 0.7
 ECO_PADDING = 2
 ECO_ROUTED_MARGIN = 15

@@ -165,3 +165,16 @@ drc_a_s1,wqs_top,"drc of top_grid_a in a second draw (--seed 1): 107,210 stock m
 drc_a_s2,wqs_top,"drc of top_grid_a in a third draw (--seed 2): 106,463 stock markers, 0 M8.S.8",-,-,-,-,0 judged,-,top_grid_m8.rst
 top_straps_3,wqs_top,"make ir-straps-top on top_grid_a: every M9 strap fed, local drop VDD 0.856%, VSS 0.910% at the slices' middle lines",-,-,-,-,-,-,top_grid_m8.rst
 release_1_4,all,"make signoff with --release from a clean checkout of 2cbaf9c (all four SIGNOFF PASS, own checks pass, 15 of 15 targets before and after the ECO, M8.S.8 0; frozen and ECO slices unchanged; untouched nets 3.17% open), then make handoff handoff-eco",+42.9 (top),0,+9.4 (top),0,0 router,"5,813.4 um2 (top)",release_1_4.rst
+slice_timing_1,wqs_slice,"sign-off --only timing with scan_en free in shift: PASS, 26,912 endpoints timed (21,940 before)",+84.5,0,+8.7,-,-,-,scan_enable_timing.rst
+top_timing_1,wqs_top,"sign-off --only timing with scan_en free in shift: PASS, 50,635 endpoints timed (41,404 before)",+42.9,0,+9.4,-,-,-,scan_enable_timing.rst
+flat_timing_11,flat,"flat timing of release 1.4's layouts with scan_en timed in shift, judged: 184 rows pass; scan_en +8,935.5 ps setup, +17.7 ps hold at FF, 586.4 of 1,000 ps used",+31.0,0,+9.4,-,-,-,scan_enable_timing.rst
+flat_fails_1,flat,"make flat-timing-check-fails: 7 of 7 spoiled copies of flat_timing_11's sessions caught",-,-,-,-,-,-,scan_enable_timing.rst
+eco_func_1,wqs_slice,"ECO stage in func mode, as in release 1.4: ECO DEF 42d041df0f52 again",+7.4 (stage),0,+8.7,0,0 router,-,scan_enable_timing.rst
+eco_flow_1,wqs_slice,"ECO stage in the layout flow's mode: routed repair held at -52.6 ps on net564, which the router lengthened from 213 to 383 um",-52.6 (stage),-100.8,+8.9,0,0 router,-,scan_enable_timing.rst
+eco_flow_2,wqs_slice,"eco_flow_1 with the nets of failing paths freed for timing repair: nothing changed",-52.6 (stage),-100.8,+8.9,0,0 router,-,scan_enable_timing.rst
+eco_flow_3,wqs_slice,"untouched nets on failing paths that the router lengthened routed again (net564, 154 um): untouched nets moved 965 of 28,361 (3.40%), cells moved 0.00%",+9.6 (stage),0,+8.9,0,0 router,-,scan_enable_timing.rst
+slice_timing_2,wqs_slice,"slice_timing_1 again with --record",+84.5,0,+8.7,-,-,-,scan_enable_timing.rst
+top_timing_2,wqs_top,"top_timing_1 again with --record",+42.9,0,+9.4,-,-,-,scan_enable_timing.rst
+slice_eco_signoff_s22,wqs_slice-eco,"whole sign-off of eco_flow_3 with --record: SIGNOFF PASS",+21.9,0,+9.3,0,0,"4,242.2 um2",scan_enable_timing.rst
+top_eco_timing_s22,wqs_top-eco,"sign-off --only timing on eco_flow_3's views with --record: PASS",+42.9,0,+9.4,-,-,-,scan_enable_timing.rst
+flat_eco_6,flat,"flat timing on eco_flow_3, judged: 184 rows pass; scan_en +8,933.7 ps, +17.7 ps at FF, 583.9 ps used",+9.5,0,+9.4,-,-,-,scan_enable_timing.rst
