@@ -79,9 +79,10 @@ and that the shift SDC leaves it free, and, for the top, that its
 abstract has the die's size and exactly the netlist's ports. It then runs
 the same check on a copy whose slow model is the fast one, which must fail.
 The top's sign-off already checks the slice's abstract and timing views
-against its layout. In run handoff_2 all four level folders passed the
+against its layout. In run release_1_5 all four level folders passed the
 check, and the copy with the fast model in the slow model's place failed at
-each level, as it must.
+each level, as it must. A slice folder whose shift SDC held ``scan_en`` at
+1, and one whose functional SDC left it free, each failed the check.
 
 Pins
 ----
@@ -250,9 +251,11 @@ its client port registers 1.8 and 0.6 ps after it, and its memories 16.6
 and 10.3 ps after it (run top_hold_0, the same script on the routed top of
 1.1).
 
-In flat timing with sign-off's constraints (run flat_timing_9) the port
+In flat timing with sign-off's constraints (run flat_timing_11) the port
 registers of every scope lie within 34.6 ps of the register nearest the
-scope's mean at SS (33.8 ps at the top's own ports), against a limit of 55.6 ps (5% of the period).
+scope's mean at SS (40.2 ps at the top's own ports), against a limit of
+55.6 ps (5% of the period), and ``make flat-timing`` fails on any port
+register over it.
 
 Reset
 -----
@@ -518,7 +521,8 @@ provides the targets below.
   into ``build/wqs_top_eco`` and assembles its GDS again with the ECO slice's
   GDS in each instance.
 - ``make flat-timing-eco`` runs the flat timing sessions on the ECO slice in
-  the frozen top into ``build/flat_eco``, and fails on any open slice budget.
+  the frozen top into ``build/flat_eco``, and judges them as ``make
+  flat-timing`` does.
 - ``make targets-eco`` runs the targets that the sign-off command does not
   measure (utilization, channels, Vt mix, the sum of both levels' drops and
   the bench figures) on the ECO slice in the frozen top.
@@ -531,9 +535,8 @@ provides the targets below.
   ``SLICE_ECO_DIR``, ``TOP_ECO_DIR`` and ``FLAT_ECO_DIR``.
 
 Both ECO levels are signed off. The figures below come from the working
-build of commit 250257d (slice_eco_signoff_s21, top_eco_signoff_s21,
-flat_eco_s21), with the frozen figures of release 1.2, whose layouts are
-unchanged.
+build of commit d2b3286 and from release 1.5, which rebuilt the same
+layouts (``runs/scan_enable_timing.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -546,46 +549,50 @@ unchanged.
    * - slice sign-off
      - PASS
      - PASS
-     - slice_eco_signoff_s21
+     - release_1_5
    * - top sign-off, on the slice's views
      - PASS
      - PASS
-     - top_eco_signoff_s21
+     - release_1_5
    * - slice setup at SS, hold at FF
      - +84.5 ps, +8.7 ps
-     - +24.7 ps, +9.4 ps
-     - slice_eco_signoff_s21
+     - +21.9 ps, +9.3 ps
+     - slice_eco_signoff_s22
    * - flat setup at SS, hold at FF
-     - +38.6 ps, +8.1 ps
-     - +7.4 ps, +7.7 ps
-     - flat_eco_s21
+     - +31.0 ps, +9.4 ps
+     - +9.5 ps, +9.4 ps
+     - flat_timing_11, flat_eco_6
+   * - flat paths from ``scan_en`` in shift, setup at SS, hold at FF
+     - +8,935.5 ps, +17.7 ps
+     - +8,933.7 ps, +17.7 ps
+     - flat_timing_11, flat_eco_6
    * - worst use of the slice's fabric budgets, in and out
-     - 601.6, 598.7 of 620 ps
-     - 599.0, 598.6 of 620 ps
-     - flat_eco_s21
+     - 583.6, 603.0 of 620 ps
+     - 581.2, 603.0 of 620 ps
+     - flat_timing_11, flat_eco_6
    * - slice's mean register clock, SS and FF
      - 250.5 ps, 152.4 ps
-     - 251.8 ps, 153.1 ps
+     - 251.7 ps, 153.1 ps
      - slice views
-   * - slice cells, cell area
+   * - slice routed cells, cell area
      - 29,817, 4,169.8 um2
-     - 30,773, 4,248.2 um2
-     - slice_eco_signoff_s21
+     - 30,672, 4,242.2 um2
+     - slice_eco_signoff_s22
    * - slice static drop, VDD and VSS
-     - 0.52%, 0.44%
-     - 0.52%, 0.44%
-     - slice_eco_signoff_s21
+     - 0.54%, 0.47%
+     - 0.54%, 0.47%
+     - slice_eco_signoff_s22
    * - power of the whole design (estimate)
-     - 292.8 mW
-     - 294.4 mW
-     - top_eco_signoff_s21
+     - 292.6 mW
+     - 294.2 mW
+     - release_1_5
    * - cells moved outside the change's cone
      - -
      - 0 of 32,419 (0.00%)
      - ``make eco-moved``
 
-The flat setup after the ECO is read on the flow's extraction, which reads
-the slice's paths about 17 ps lower than sign-off does.
+The ECO stage repairs the routed slice on its own extraction, which reads
+the slice's setup about 12 ps lower than sign-off does.
 
 The ECO changes only the metal of the nets that it touches: the nets of
 the new cells, the frozen nets whose pins it changes, which keep the parts
@@ -594,21 +601,23 @@ timing repair changes. Every other signal net keeps its frozen wire unless
 the router had to move it to make room, and ``make eco-rerouted`` lists
 each such net. The supply grid, the clock tree's cells, the pins and the
 outline are those of the frozen slice, and no cell outside the cone moves.
-The router moves 900 of the 28,359 untouched signal nets (3.17%, run
-eco_route_18), against a target of 3%, and the miss is an open item. The
-first route of the touched nets moves about 700 of them (698 in
-eco_route_6), and the route of the nets that the repair of the routed
-layout changes moves the rest. Setup misses by 3.9 ps without that repair.
-Two untouched nets that the router lengthened past the slew limit
-(``net2108`` and ``net471``) are buffered by the repair, and the lists
-count them with the touched nets. The untouched nets that the router moves
-stay near their frozen routes, but their parasitics change, so the chip
+The router moves 965 of the 28,361 untouched signal nets (3.40%, run
+eco_flow_3), against a target of 3%, and the miss is an open item. The
+stage runs in the layout flow's mode, as the slice's route stage did, so
+its repair also times ``scan_en``. An untouched net on a path that misses
+setup after the first route, and whose wire the router lengthened, is
+routed again from its guide: the banks' address ``net564`` came back from
+the first route at 383 um against its frozen 213 um, which made setup miss
+by 52.6 ps, and at 154 um once routed again. An untouched net that the
+router lengthened past the slew limit is freed for the repair, which
+buffers it, and the lists count it with the touched nets. The layout of
+eco_flow_3 had none. The untouched nets that the router moves stay near their frozen routes, but their parasitics change, so the chip
 team should take the ECO slice's SPEF and GDS whole, and can use the list
 to see where they differ. The top's routed DEF, netlist and SPEF are not
 changed, and its sign-off on the ECO slice's views found no reason for a
 top-level ECO.
 
-In run release_1_3b, ``make handoff handoff-eco`` built all four folders
+In run release_1_5, ``make handoff handoff-eco`` built all four folders
 from the release's layouts, and each passed the hand-off check. In the
 top's folder only the GDS and the three timing models differ from the
 frozen top's. In the slice's folder every file differs except the abstract

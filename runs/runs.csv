@@ -178,3 +178,4 @@ top_timing_2,wqs_top,"top_timing_1 again with --record",+42.9,0,+9.4,-,-,-,scan_
 slice_eco_signoff_s22,wqs_slice-eco,"whole sign-off of eco_flow_3 with --record: SIGNOFF PASS",+21.9,0,+9.3,0,0,"4,242.2 um2",scan_enable_timing.rst
 top_eco_timing_s22,wqs_top-eco,"sign-off --only timing on eco_flow_3's views with --record: PASS",+42.9,0,+9.4,-,-,-,scan_enable_timing.rst
 flat_eco_6,flat,"flat timing on eco_flow_3, judged: 184 rows pass; scan_en +8,933.7 ps, +17.7 ps at FF, 583.9 ps used",+9.5,0,+9.4,-,-,-,scan_enable_timing.rst
+release_1_5,all,"make signoff with --release from a clean checkout of d2b3286 (all four SIGNOFF PASS, own checks pass, flat judged 184 rows before and after the ECO, targets 16 passed and 1 open; frozen slice and top unchanged, new ECO slice; untouched nets 3.40% open), then make handoff handoff-eco and make targets-check-fails",+42.9 (top),0,+9.4 (top),0,0 router,"5,813.4 um2 (top)",release_1_5.rst
