@@ -269,7 +269,7 @@ bench-eco: eco-source eco/rtl.patch eco/tb.patch eco/doc.patch
 	  || { echo "bench-eco: the ECO designs read build/eco/src, not $(ECO_SOURCE)"; exit 1; }
 	signoff run $(TOP_ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench_eco -j $(SIGNOFF_JOBS)
 
-ci: bench-top bench-slice ci-slice bench-eco
+ci: bench-top bench-slice ci-slice bench-eco backlog-sim
 
 include flow/top.mk
 include flow/flat.mk
@@ -294,7 +294,7 @@ hold-buffers: $(SLICE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 # failure, and the target fails at the end.
 SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = scan-sim four-state flat-timing targets
+OWN_CHECKS = scan-sim four-state backlog-sim flat-timing targets
 .PHONY: signoff signoff-slice signoff-top signoff-layouts
 
 signoff-layouts: gds-slice views-slice extract-slice gds-top extract-top

@@ -1,7 +1,8 @@
-.PHONY: scan-sim scan-sim-slice scan-sim-top four-state four-state-rtl four-state-slice four-state-top
+.PHONY: scan-sim scan-sim-slice scan-sim-top four-state four-state-rtl four-state-slice four-state-top backlog-sim
 
 SCAN_SIM_DIR = $(BUILD)/scan_sim
 FOUR_STATE_DIR = $(BUILD)/four_state
+BACKLOG_DIR = $(BUILD)/backlog
 SIM_CELLS = $(SCAN_SIM_DIR)/cells
 SIM_MACROS = $(sort $(wildcard rtl/models/*.v))
 
@@ -134,3 +135,30 @@ four-state-top: $(SIM_CELLS)/cells.f $(SCAN_SIM_DIR)/wqs_slice.v $(SCAN_SIM_DIR)
 	@echo "four-state: the unknown reset of slice 3 was caught"
 
 four-state: four-state-rtl four-state-slice four-state-top
+
+# RESPONSE BACKLOG
+# The sign-off bench has the twelve runs that the sign-off command takes, so this run is a bench of its own on
+# the bench's client package and reference model. It backs up each slice's responses at R1 until the top must
+# hold requests for the slice, and checks every answer at the client pins. The bad copy never holds them: the
+# room count of every request arbiter stays in reset, and its lost responses must stop the run.
+BACKLOG_FILES = $(FOUR_STATE_RTL) tb/wqs_ref_pkg.sv tb/wqs_bench_pkg.sv tests/backlog/backlog_tb.sv
+BACKLOG_TIMEOUT = 300
+BACKLOG_FAULT = 0,/if (!reset_n) begin/s//if (!(!reset_n)) begin/
+
+backlog-sim:
+	@mkdir -p $(BACKLOG_DIR)/bad
+	ls $(BACKLOG_FILES) > $(BACKLOG_DIR)/rtl.f
+	timeout $(BACKLOG_TIMEOUT) $(call simulate,backlog_tb,$(BACKLOG_DIR)/rtl.f) > $(BACKLOG_DIR)/rtl.log 2>&1 \
+	  || { grep -E '^ERROR|^slice|BACKLOG' $(BACKLOG_DIR)/rtl.log; exit 1; }
+	grep -E '^slice|^cycles|BACKLOG' $(BACKLOG_DIR)/rtl.log && grep -q 'BACKLOG PASS' $(BACKLOG_DIR)/rtl.log
+
+	sed '$(BACKLOG_FAULT)' rtl/top/wqs_request_arbiter.v > $(BACKLOG_DIR)/bad/wqs_request_arbiter.v
+	test $$(diff rtl/top/wqs_request_arbiter.v $(BACKLOG_DIR)/bad/wqs_request_arbiter.v | grep -c '^>') -eq 1
+	sed 's|^rtl/top/wqs_request_arbiter.v$$|$(BACKLOG_DIR)/bad/wqs_request_arbiter.v|' $(BACKLOG_DIR)/rtl.f \
+	  > $(BACKLOG_DIR)/rtl_bad.f
+	! cmp -s $(BACKLOG_DIR)/rtl.f $(BACKLOG_DIR)/rtl_bad.f
+	timeout $(BACKLOG_TIMEOUT) $(call simulate,backlog_tb,$(BACKLOG_DIR)/rtl_bad.f) > $(BACKLOG_DIR)/rtl_bad.log 2>&1; \
+	  test $$? -eq 1
+	grep -E '^ERROR|BACKLOG' $(BACKLOG_DIR)/rtl_bad.log; grep -q 'BACKLOG FAIL' $(BACKLOG_DIR)/rtl_bad.log \
+	  && grep -q 'no response for' $(BACKLOG_DIR)/rtl_bad.log
+	@echo "backlog: the room count held in reset was caught"
